@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time later
+by the same method. Each row is a fault that was shown with a concrete case, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+==  ========  ===========================================================  =============================================================  ======================================
+#   Severity  Failing case                                                 Fix                                                            Covered by
+==  ========  ===========================================================  =============================================================  ======================================
+1   high      An accept of one cycle selected one grid, so a crossing was  An accept names a crossing. Both entries of the pair are read  bench ``accepts``
+              read out as one half-barrel, chosen by the cycle parity.     out as four words, and a second pulse for it is merged.
+2   high      The AXI clock phase was not defined at the boundary, and a   The reset synchronizers and the phase register run on          bench ``phase``; four-state simulation
+              phase register released on ``axi_clk`` never started.        ``clk``, and ``axi_phase`` is driven out.
+3   high      A 100 um input band has about 200 usable vertical tracks     The input band is 250 um wide, sized from its tracks.          top global route, input band
+              for 384 halo wires at each partition boundary.                                                                              congestion
+4   high      The SRAM column with 40 um channels around every macro was   Shared 60 um channels, a 100 um output corridor, and a die     floorplan check in CI
+              about 3,020 um tall against a 2,800 um die.                  height set by the stack.
+5   high      126 candidate pins and registers did not fit an 80 um        Candidate pins spread over about 250 um of the east edge,      floorplan check; placement density
+              corridor.                                                    registers in the east strip and the corridor.                  at the corridor
+6   high      The stock tree clocked the SRAMs 1.5 ns before the flops     Scripted trunk with a tap per region, SRAM clock pins hung     flat insertion and skew check; flat
+              and the partitions 0.8 ns after, beyond the skew limit.      on the register tree, partitions balanced by their views.      hold at ff
+7   high      After ``rst_n``, an accept within L cycles read entries not  A fill count cleared by ``rst_n`` and by MBIST; older          bench ``accepts``
+              written since the release.                                   entries are dropped and counted.
+8   high      The FIFO space check ignored queued accepts, so unread       Words are reserved when an accept is taken.                    bench ``accepts``
+              words were overwritten or the writer stalled.
+9   medium    A plateau round the whole phi ring gave no maximum.          Superseded by second review case 1: a ring plateau has no      bench ``datapath`` (plateau case)
+                                                                           maximum by rule, and every other plateau has one.
+10  medium    An MBIST start in mid-readout dropped ``ro_valid`` before    The crossing in progress is kept and completed, the rest is    bench ``readout``
+              its handshake and lost FIFO entries uncounted.               discarded and counted.
+11  medium    The AXI slave accepted accesses to ``clk`` registers under   Readies stay low for those addresses while the core reset      bench ``axi``
+              ``rst_n``, so an MBIST start was lost.                       is asserted.
+12  medium    One address counter aliased the 256-word macros and failed   Each collar masks its compare and deselects its macro above    bench ``mbist`` and ``mbist_fault``
+              good macros.                                                 its range.
+13  medium    The macros' clock, select and address pins on the west and   Pin edges listed per macro, the west channel and east strip    top global route at the macro edges
+              east edges faced channels kept empty.                        kept for their routing.
+14  medium    One tower mask served both half-barrels.                     Masks per sector, selected by the grid's sector.               bench ``datapath`` (masks case)
+==  ========  ===========================================================  =============================================================  ======================================
+
+Second review
+-------------
+
+=  ========  ===========================================================  =============================================================  =====================================
+#  Severity  Failing case                                                 Fix                                                            Covered by
+=  ========  ===========================================================  =============================================================  =====================================
+1  high      A single hit at phi 15, eta 5 gave maxima at (14, 4) and     Fixed offsets in every column with phi modulo 16: strict       bench ``datapath`` (seam case); model
+             (0, 4), because position order treated the seam as a         against phi-1 and eta-1, loose against phi+1 and eta+1.        self-test
+             lower boundary. A duplicate can push a real jet out.
+2  high      An asynchronous reset assertion changed the accept latency,  Both resets are synchronized to ``clk`` for assertion as       bench ``resets``; timing of the
+             masks and AXI readies while the other domain sampled them.   well as release, and the paths from the synchronizers are      synchronizer outputs
+                                                                          timed.
+3  high      With ``ro_ready`` low, MBIST waited for the output queue to  The queue keeps only the crossing in progress, the macros are  bench ``readout``
+             drain and could run past 6,000 cycles or never end.          handed over within 8 cycles, and the queue drains during the
+                                                                          test.
+4  medium    Asserting ``axi_rst_n`` stopped the phase register, and so   The phase register is cleared only while both resets are       bench ``phase``
+             the clock of an outside AXI master on ``axi_phase``.         asserted.
+=  ========  ===========================================================  =============================================================  =====================================
+
+A fifth case of the second review held that the lane and candidate budgets lose the clock insertion delay. It does not
+apply here, because every port budget counts from the mean clock arrival at the port registers (specification, section
+Clock tree), and those registers are held within 300 ps of that mean.

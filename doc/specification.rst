@@ -1,0 +1,291 @@
+Jet-core cluster trigger: specification
+=======================================
+
+The jet-core cluster trigger finds jet cores in the fast-OR occupancy grid of the pixel detector. The grid has 16 phi
+columns by 16 eta towers, each tower a 3-bit count. One grid arrives on every cycle of the 80.16 MHz core clock, the two
+half-barrels (sectors) of one bunch crossing on consecutive cycles. Four copies of one hardened partition each search a
+quarter of the grid in phi. The top level masks the grid, feeds the partitions, merges their sorted lists into the best
+eight candidates and drives them out on the east edge 17 cycles after the lanes are sampled. Every list is also written
+into a latency buffer, from which a trigger accept copies both sectors of a crossing into a readout FIFO.
+
+The ports, registers and every behaviour seen at them are given in the interface specification. This document gives the
+structure, the pipeline, the clocks, resets and modes, the floorplan and the derived budgets.
+
+Levels
+------
+
+=========  ===============  ==============================  ==================  ========================
+Level      Module           Instances                       Modes               Sign-off configuration
+=========  ===============  ==============================  ==================  ========================
+top        ``jet_trigger``  one                             func, mbist, shift  signoff/jet_trigger.toml
+partition  ``jet_finder``   ``u_finder0`` to ``u_finder3``  func, shift         signoff/jet_finder.toml
+=========  ===============  ==============================  ==================  ========================
+
+Partition k searches phi columns 4k to 4k+3 and receives two halo columns on each side, wrapping in phi. The partition
+holds no memory, so its functional mode also serves the at-speed MBIST mode of the top.
+
+Function
+--------
+
+Tower and window
+  A tower outside eta 0 to 15 reads zero. The window sum at (phi, eta) is the sum of the nine towers around it, with phi
+  taken modulo 16. It is 6 bits wide and at most 63.
+
+Local maximum
+  A position is a local maximum when its window sum is strictly greater than the sums at (phi-1, eta-1), (phi-1, eta),
+  (phi-1, eta+1) and (phi, eta-1), and greater than or equal to the sums at (phi+1, eta-1), (phi+1, eta), (phi+1, eta+1)
+  and (phi, eta+1). The offsets are the same in every column, with phi modulo 16. Each pair of neighbours is therefore
+  compared strictly from one side and loosely from the other, so two neighbours are never both maxima. A plateau that runs
+  round the whole phi ring has no maximum, and a saturated grid gives no candidate.
+
+Candidate
+  A local maximum whose window sum is greater than the seed threshold of its partition. A candidate is a 6-bit sum and an
+  8-bit position {phi[3:0], eta[3:0]}. An empty candidate is all zeros. The sort key is {sum, inverted position}, so every
+  order is total and the lower position wins a tie on sum.
+
+Block pick
+  The 64 positions of a partition form 16 blocks of 2x2 positions. Block b = 8 pb + m covers the partition's local
+  columns 2pb and 2pb+1 and eta 2m and 2m+1. All four positions of a block are neighbours, so a block holds at most one
+  candidate, and the pick is a plain selection.
+
+Sort and merge
+  Each partition sorts its candidates by key and forwards the best eight. The top merges the four lists into the best
+  eight of the whole grid.
+
+Sizing
+  ``CANDIDATES`` in the package ``jet_pkg`` sets how many candidates each partition sorts, 8 to 16. Below 16, blocks 2j and
+  2j+1 are reduced to the one with the larger key for j from 0 to 15 - ``CANDIDATES``, before the sort. The network is
+  then padded with empty candidates to 16 entries, which synthesis removes.
+
+Pipeline
+--------
+
+Latency is counted in ``clk`` edges, from the edge that samples a grid at the lane ports (edge 0) to the edge that
+launches its list at the ``cand_`` ports.
+
+=======  ===============  =======================================================================
+Edge     Where            Stage
+=======  ===============  =======================================================================
+0        input band       lane registers at the pins
+1        input band       masking by the grid's sector, lane alignment check, masked grid
+2        partition        input registers at the west pins
+3        partition        phi sums over three columns, 6 columns by 16 eta, 5 bits
+4        partition        3x3 window sums, 6 columns by 16 eta, 6 bits
+5        partition        eight neighbour compares at each of 64 positions
+6        partition        maxima over threshold, one candidate per 2x2 block
+7 to 11  partition        bitonic sort of 16, two compare-swap layers a stage, best eight at 11
+12       merge band       partition lists captured beside each partition
+13, 14   merge band       merge of (P0, P1) and of (P2, P3), best eight each
+15, 16   merge band       final merge
+17       output corridor  candidate registers, latency buffer write data
+=======  ===============  =======================================================================
+
+A merge of two sorted lists of eight reverses one list and takes the elementwise maximum, which leaves a bitonic
+sequence of eight, and sorts it with three layers of compare-swaps. The four layers fit two stages.
+
+The latency is 17 edges of the 19 allowed. The two spare edges are kept for a fan-out or merge stage that placed timing
+may ask for. The throughput is one grid and one list per cycle, with no stall anywhere in the candidate path.
+
+Memories
+--------
+
+===========================  =====================================  =======================  =================================
+Instances                    Macro                                  Use                      Ports
+===========================  =====================================  =======================  =================================
+``u_latency_ram0`` to ``3``  ``sky130_sram_2kbyte_1rw1r_32x512_8``  latency buffer, 128-bit  port 0 writes every cycle, port 1
+                                                                    entry, 512 entries       reads for accepts
+``u_readout_ram0``, ``1``    ``sky130_sram_1kbyte_1rw1r_32x256_8``  readout FIFO, 64-bit     port 0 writes, port 1 reads
+                                                                    word, 256 words
+===========================  =====================================  =======================  =================================
+
+The macros register their inputs on the rising edge, write at the falling edge and give read data after the falling
+edge. Each read port feeds a capture register beside the macro with no logic between, because the read path has only the
+half cycle after the falling edge. Every macro sits behind a wrapper that holds its collar: the muxes that select the
+macro's inputs from the function or from the MBIST controller, and the capture registers, which both read. The kit's
+Liberty for these macros is typical only, so their timing carries a 10% derate and every figure that rests on them is an
+estimate.
+
+The latency buffer keeps each list for 512 cycles. A sector history of 512 bits, written beside each entry, gives the
+sector of any buffered grid without a macro read, so an accept finds its crossing's pair of entries at once.
+
+Clocks
+------
+
+============  =====================================================  =========  ===========
+Clock         Source                                                 Period     Modes
+============  =====================================================  =========  ===========
+``clk``       port ``clk`` at the southwest corner                   12.475 ns  func, mbist
+``axi_clk``   clock gate at the root, ``clk`` divided by two         24.95 ns   func, mbist
+``scan_clk``  port ``scan_clk``; at the partition, its port ``clk``  50 ns      shift
+============  =====================================================  =========  ===========
+
+The clock root sits at the southwest corner. A clock mux wrapper selects ``scan_clk`` while ``test_mode`` is high. A phase
+register on the muxed clock toggles every cycle and enables a clock gate (``sky130_fd_sc_hd__sdlclkp_1`` behind a wrapper),
+whose output is ``axi_clk``. The rising edges of ``axi_clk`` therefore coincide with every second rising edge of ``clk``,
+and the two clocks are timed as one family. In test mode the gate's test enable holds it open. A copy of the phase register
+drives ``axi_phase`` to the north edge, so the integrator clocks the AXI master on the same edges.
+
+The phase register is cleared only while both resets are asserted, so a reset of one domain alone never disturbs the
+phase on which the outside AXI master runs.
+
+Resets
+------
+
+=============  ===========  =====================================================================================
+Reset          Domain       Clears
+=============  ===========  =====================================================================================
+``rst_n``      ``clk``      pipeline valids, latency buffer write pointer and fill count, accept queue, FIFO
+                            pointers and reservation, output queue, MBIST controller and results, status counters
+``axi_rst_n``  ``axi_clk``  the AXI4-Lite slave and the configuration registers, to their defaults
+=============  ===========  =====================================================================================
+
+Both resets are synchronized to ``clk`` for assertion and for release by two flip-flops. The AXI reset then passes one
+``axi_clk`` register. Synchronizing the assertion too keeps each reset from changing, at an arbitrary moment, registers
+that the other domain samples (the accept latency, masks and thresholds read by the core, and the AXI readies that depend
+on the core reset). All paths from the synchronizer outputs are timed as ordinary synchronous paths, recovery and removal
+included. In test mode both synchronizers are bypassed and the resets follow their pins.
+
+Each reset pulse must last at least 8 ``clk`` cycles. That covers the two synchronizer stages, the ``axi_clk`` register at
+half rate and one cycle of margin for every pipeline valid and handshake that the reset clears. The two resets may overlap
+in any way.
+
+A reset of one domain alone leaves the other running. Under ``rst_n`` the core ignores lanes and accepts and keeps
+``ro_valid`` low, while the configuration is kept and the AXI slave still serves the configuration registers. Under
+``axi_rst_n`` the core keeps running on the default configuration.
+
+Modes
+-----
+
+=====  =============  ===========  ==========================================================
+Mode   ``test_mode``  ``scan_en``  Clocks and behaviour
+=====  =============  ===========  ==========================================================
+func   0              0            ``clk`` and ``axi_clk``, full function
+mbist  0              0            as func, with the MBIST controller driving the six collars
+shift  1              1            ``scan_clk`` on every register, synchronizers bypassed
+=====  =============  ===========  ==========================================================
+
+The mbist mode is timed as the functional mode with the controller's paths into the collars, which the functional mode
+also holds, so its constraints are the functional ones. The shift mode times the scan chains at 20 MHz.
+
+Scan
+----
+
+Twenty chains are stitched by location: chains 4k to 4k+3 in partition k and chains 16 to 19 in the top. No chain is
+longer than 1,500 flops, and none ends on the first stage of a synchronizer. The scan ports are declared in the RTL at
+both levels, with the outputs tied low until the flow stitches the chains. Configuration words are clock gated per word,
+with the gate's test enable on ``test_mode``.
+
+MBIST
+-----
+
+One March C- controller drives all six collars in parallel at speed on ``clk``. Its ten operations a word give 5,120
+cycles on the 512-word macros. The 256-word macros run the same sequence and are deselected, with their compare masked,
+above address 255. Every read uses both ports at once, so port 1 is tested at no cost in cycles. The test from start to
+done takes under 6,000 cycles, whatever the readout receiver does. The sequence, the start and the hand-over of the
+macros are in the interface specification.
+
+Floorplan
+---------
+
+The floorplan follows the data from west to east. The lanes enter on the west edge, the input band masks them and feeds
+the partition column, the merge band east of it combines the lists, and the candidates leave on the east edge from the
+output corridor at mid height. The SRAM column sits east of the merge band, with the readout FIFO at its north end below
+the readout and AXI pins.
+
+==================  ============  =======================================  =====================================
+Region              x (um)        y (um)                                   Holds
+==================  ============  =======================================  =====================================
+input band          0 to 250      full height                              lane, mask and masked grid registers,
+                                                                           alignment check, halo wires
+partition column    250 to 860    P0 at the south to P3, 610 by 690 each,  ``u_finder0`` to ``u_finder3``, R0
+                                  30 um channels
+merge band          890 to 1110   full height                              list capture, merges, accept queue,
+                                                                           FIFO control, MBIST, AXI at the north
+macro west channel  1110 to 1140  full height                              routing to the macros' west pins
+SRAM column         1140 to 1824  latency 0, 1, 2, output corridor,        the six macros, R0
+                                  latency 3, readout 0, 1
+east strip          1824 to 1900  full height                              macros' east pins, candidate
+                                                                           registers
+==================  ============  =======================================  =====================================
+
+Input band width
+  Each boundary between partitions is crossed by 384 halo and wraparound wires on met2 and met4 (the partitions block met1
+  to met4, and met5 runs horizontally). At a 0.46 um pitch on met2 and 0.92 um on met4, a band of width w carries about
+  w / 0.46 + w / 0.92 = 3.26 w tracks, of which about 60% can be used beside the registers and the power straps. 384 wires
+  need w of at least 197 um, so the band is 250 um.
+
+SRAM column height
+  The stack holds four 416.54 um macros and two 397.5 um macros, 2,461 um in all, a 40 um channel below latency 0 and
+  above readout 1, four shared 60 um channels between neighbouring macros (each holding the lower macro's port 1 capture
+  registers and the upper macro's port 0 collar), and the 100 um output corridor, which is about 2,880 um. The die is about
+  1,900 by 2,900 um.
+
+Partition outline
+  17,000 cells with about 3,800 flip-flops come to about 214,000 um2 of cells (scan flops about 25 um2, other cells about
+  9 um2 on average). At 50% utilization the core is about 428,000 um2, which the 610 by 690 um outline gives. The outline
+  is fixed at RTL freeze from the synthesized partition.
+
+Channels
+  A channel that holds no logic is at most 30 um wide. The macros and partitions are placed by script from queries on
+  their masters, with halos, and soft placement blockages over the channel mouths.
+
+Clock tree
+----------
+
+The root sits at the southwest corner. The trunk runs east along the south channel and north up the merge band, with one
+tap for each region. The SRAM clock pins are disconnected before the tree is built and hung on the register tree after,
+because the tree builder otherwise puts them on a macro tree of their own, 1.5 ns away from the flops. Each partition's
+clock pin is balanced using the insertion delay of its timing view. Insertion is at most 6.0 ns from the ``clk`` pin to
+every flop and macro, and skew at most 0.7 ns across both levels, both measured on the flat design. The first estimate is
+4.5 mm from the root to the farthest macro clock pin, about 3.5 ns.
+
+A read capture register may be clocked earlier than its macro only by as much as its half-cycle slack allows.
+
+Port timing is referred to the mean clock arrival at the port registers. The integrator aligns the neighbouring blocks'
+clocks with that arrival, so insertion delay does not come out of the port budgets, and the port registers are kept within
+300 ps of their mean arrival (500 ps where macros are involved).
+
+Power grid
+----------
+
+The partition has met1 rails and met4 straps, with its supply pins on met4. The top has met4 and met5 straps, joins the
+partitions from met5 and the macros' supply pins from met5. The block is fed from the ASIC's grid at the ends of its met5
+straps on the east and west edges, and those points are the sources for the drop analysis. The static drop limit of 3% is
+shared as 2% for the top and 1% for the partition, because the drops of the two levels add. Each SRAM is counted at 6 mW.
+
+Budgets
+-------
+
+=============================  ======================================================================
+Item                           Figure
+=============================  ======================================================================
+cells                          partition 17,000, top 14,000, about 82,000 in all
+input delay                    lanes 5.6 ns, ``trig_accept`` 6.8 ns, AXI4-Lite 12.5 ns on ``axi_clk``
+output delay                   candidates 6.2 ns, readout 5.0 ns, AXI4-Lite 12.5 ns on ``axi_clk``
+driver and load at every port  ``sky130_fd_sc_hd__buf_2``, 10 fF
+uncertainty                    setup 0.37 ns, hold 0.05 ns, every clock
+derates                        5% early and late on cells and nets, 10% on the SRAM macros
+macro paths                    at least 1.0 ns setup slack into and out of every SRAM in func
+latency                        17 edges, at most 19
+MBIST                          under 6,000 cycles
+throughput                     one grid and one list per cycle, sustained
+=============================  ======================================================================
+
+Partition port budgets
+  Every partition port is registered inside the partition, so the top's wire takes most of the cycle. The longest top
+  path into a partition is the wraparound halo from the masked grid register in the input band to ``u_finder0`` or
+  ``u_finder3``, about 2.8 mm of buffered wire. At the slow corner such a wire takes about 2.5 ns, and the register and
+  the first repeater about 1.0 ns more, so the top needs about 3.5 ns. The budget gives the outside 8.0 ns and leaves the
+  partition 12.475 - 0.37 - 8.0 = 4.1 ns for its input buffer and the register's setup, which is several times what
+  they need. The outputs get the same split: 8.0 ns outside for the wire to the merge band capture register, and 4.1 ns
+  inside for the clock-to-output and the output buffer. The minimum delays are zero on both sides.
+
+===============================================  ================  =================
+Partition ports                                  Input delay (ns)  Output delay (ns)
+===============================================  ================  =================
+``grid_tower``, ``grid_valid``, ``rst_n``        0.0 to 8.0
+``seed_threshold``, ``partition_index``          0.0 to 8.0
+``cand_sum``, ``cand_position``, ``cand_valid``                    0.0 to 8.0
+``scan_en``, ``scan_in`` (shift)                 0.0 to 20.0
+``scan_out`` (shift)                                               0.0 to 20.0
+===============================================  ================  =================
