@@ -107,13 +107,14 @@ Each accept is decided in the cycle after it is sampled, by the first rule that 
 =  ===================================================================  =======================================
 1  the core is in reset                                                 ignored, not counted
 2  MBIST is running or taking over the macros                           dropped, counted in ``ACCEPTS_DROPPED``
-3  the pair base equals that of the last accept that was taken          merged into it, not counted
+3  the pair base equals that of the last accept taken, still buffered   merged into it, not counted
 4  the base entry was written before the fill count began               dropped, counted
 5  the accept queue holds four accepts, or the reservation exceeds 252  dropped, counted
 6  otherwise                                                            taken, counted in ``ACCEPTS_TAKEN``
 =  ===================================================================  =======================================
 
-A crossing is therefore read out once for pulses on either cycle of the crossing or on both. Pulses on consecutive cycles
+The last taken base counts for rule 3 only until the write pointer reaches that address again, since the address then
+holds a newer grid. A crossing is therefore read out once for pulses on either cycle of the crossing or on both. Pulses on consecutive cycles
 that name two crossings give two crossings.
 
 Reservation
@@ -124,9 +125,9 @@ Reservation
   accepts are taken and every later one is dropped until words are drained.
 
 Fill count
-  The fill count starts at zero after ``rst_n`` with the first list of a grid sampled after the reset, and again at the end
-  of MBIST with the first list written after the test. An accept whose base entry was written before the count began is
-  dropped, so no grid sampled before a reset or during MBIST is ever read out.
+  The fill count starts at zero after ``rst_n`` with the list of the first grid sampled after the reset, and again at the
+  end of MBIST with the first list written after the test. An accept whose base entry was written before the count began
+  is dropped. No grid sampled before a reset is therefore read out, nor any entry written before the end of a test.
 
 Accept latency
   ``ACCEPT_LATENCY`` lies in 24 to 500. The lower end leaves the partner entry of a sector-0 grid written before the writer
@@ -135,7 +136,8 @@ Accept latency
   it is written.
 
 Order
-  Crossings are read out in the order of their accepts. Accepts are served at one every four cycles.
+  Crossings are read out in the order of their accepts. Accepts are served at one every four cycles. The first word of
+  an accept sampled at edge t can transfer at edge t+11 at the earliest.
 
 ``ro_`` handshake
   A word transfers at each edge at which ``ro_valid`` and ``ro_ready`` are both high. Once ``ro_valid`` is high it stays
@@ -154,7 +156,8 @@ address is above 255.
 
 Start
   A write of 1 to ``MBIST_CONTROL`` bit 0, or a rising edge at ``mbist_start`` after its two-stage synchronizer. A start
-  while a test runs, or while the core is in reset, is ignored.
+  while a test runs, or while the core is in reset, is ignored, and so is a pin that is already high when the core reset
+  ends. The start cycle is the edge of the AXI write's handshake, or the second edge that samples the pin high.
 
 Hand-over
   From the start cycle, accepts are dropped and counted. Accepts still queued are discarded, and the FIFO writer stops at
@@ -166,8 +169,8 @@ Hand-over
 
 End
   The FIFO is emptied, the reservation and the fill count are cleared, the fail bits are set and ``mbist_done`` rises.
-  ``mbist_done`` and the fail bits hold until the next start or ``rst_n``. The test takes under 6,000 cycles from the start
-  cycle to the rise of ``mbist_done``.
+  ``mbist_done`` and the fail bits hold until the next start or ``rst_n``. The test takes 5,126 cycles from the start
+  cycle to the rise of ``mbist_done``: four cycles of hand-over, 5,120 operations and two cycles for the last compare.
 
 During the test the candidate path keeps working and the ``cand_`` ports carry every list as usual.
 
@@ -195,7 +198,10 @@ The slave runs on ``axi_clk``. An outside master is clocked on the ``clk`` edges
   answered with ``SLVERR``.
 * Every ready and valid output is low while the AXI reset is asserted.
 * Readies stay low for the addresses of ``clk``-domain registers while the core reset is asserted, so no access to them is
-  lost. Accesses to other addresses go on.
+  lost. They rise again from the second ``axi_clk`` edge after the core reset ends. Accesses to other addresses go on.
+* An access to a ``clk``-domain register whose ready is already high when the core reset takes effect ends with
+  ``SLVERR`` and has no effect (a read returns zero). This window is one ``axi_clk`` cycle long.
+* The two low address bits and the protection bits are ignored.
 
 Registers
 ---------
@@ -218,14 +224,22 @@ Address     Name                      Access  Domain  Fields and reset value
 
 Unused bits read zero. The ``axi`` registers are reset by ``axi_rst_n``; the ``clk`` registers by ``rst_n``.
 
+* ``ACCEPT_LATENCY`` takes the whole 32-bit word that the byte strobes give when merged with the current value (unused
+  bits as zero), clamped to 24 to 500. A write of 600, or of 0xFFFF0000 with strobes 1100, gives 500. A write of 10 gives 24.
+* A write to ``MBIST_CONTROL`` starts a test only when strobe 0 is high and data bit 0 is 1. Other writes have no effect
+  and answer ``OKAY``.
+* A read returns a ``clk`` register's value from the cycle before the read's handshake edge. The accept counters change
+  two edges after the accept is sampled.
+
 Resets
 ------
 
 Both resets are synchronized to ``clk`` by two flip-flops for assertion and release. If ``rst_n`` rises between edges
-E-1 and E, the core leaves reset after edge E+1. Lanes and accepts sampled at edge E+1 or later are processed, and those
-sampled earlier are ignored. If ``rst_n`` falls between edges E-1 and E, lanes and accepts sampled at edge E+1 or later are
-ignored until the release. ``axi_rst_n`` acts in the same way and then passes one ``axi_clk`` register, so the AXI slave
-answers from the first ``axi_clk`` edge after the synchronized release.
+E-1 and E, the core leaves reset after edge E+1. Lanes and accepts sampled at edge E+2 or later are processed, and those
+sampled earlier are ignored. If ``rst_n`` falls between edges E-1 and E, the core enters reset after edge E+1. Lanes and
+accepts sampled from edge E+1 on are ignored until the release, and every grid still in the pipeline is cleared, so the
+lists launched after edge E+1 are empty and invalid. ``axi_rst_n`` acts in the same way and then passes one ``axi_clk``
+register, so the AXI slave answers from the second ``axi_clk`` edge after the synchronized release.
 
 Each reset must last at least 8 ``clk`` cycles. The two may be asserted separately or together.
 

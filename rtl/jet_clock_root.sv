@@ -11,6 +11,7 @@ module jet_clock_root (
 
   logic phase_clear;
   logic phase_next;
+  logic divider_enable;
   logic axi_phase_q;
   logic copy_next;
   logic axi_phase_copy;
@@ -33,10 +34,13 @@ module jet_clock_root (
     axi_phase_q <= phase_next;
   end
 
+  // The gate stays open while both resets are asserted, so that the AXI domain sees clock edges during its reset.
+  assign divider_enable = axi_phase_q || phase_clear;
+
   // divide by two
   jet_clock_gate u_divider_gate (
     .clk(clk_core),
-    .enable(axi_phase_q),
+    .enable(divider_enable),
     .test_enable(test_mode),
     .gated_clk(axi_clk)
   );

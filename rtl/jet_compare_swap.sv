@@ -9,7 +9,8 @@ module jet_compare_swap
 
   logic second_wins;
 
-  assign second_wins = sort_key(second_in) > sort_key(first_in);
+  // sums and positions compared apart, which is shorter than one 14-bit compare of the key
+  assign second_wins = (second_in.sum > first_in.sum) || (second_in.sum == first_in.sum && second_in.position < first_in.position);
   assign higher = second_wins ? second_in : first_in;
   assign lower = second_wins ? first_in : second_in;
 

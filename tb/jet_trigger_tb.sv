@@ -1,0 +1,2824 @@
+`timescale 1ns/1ps
+
+module jet_trigger_tb;
+
+  import jet_reference_pkg::*;
+
+  // register map
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] LATENCY_ADDRESS = 12'h004;
+  localparam logic [11:0] THRESHOLD_ADDRESS = 12'h008;
+  localparam logic [11:0] MBIST_CONTROL_ADDRESS = 12'h010;
+  localparam logic [11:0] MBIST_STATUS_ADDRESS = 12'h014;
+  localparam logic [11:0] TAKEN_ADDRESS = 12'h018;
+  localparam logic [11:0] DROPPED_ADDRESS = 12'h01C;
+  localparam logic [11:0] DISCARDED_ADDRESS = 12'h020;
+  localparam logic [11:0] ALIGNMENT_ADDRESS = 12'h024;
+  localparam logic [11:0] MASK_ADDRESS = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4A455431;
+  localparam int DEFAULT_LATENCY = 100;
+  localparam logic [31:0] DEFAULT_THRESHOLDS = 32'h04040404;
+  localparam logic [31:0] THRESHOLD_FIELDS = 32'h3F3F3F3F;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int HISTORY = 16384;
+  localparam int LIST_LATENCY = 17;
+  localparam int MARCH_CYCLES = 5120;
+  localparam int MBIST_LIMIT = 6000;
+  localparam int NEVER = 1 << 30;
+
+  typedef enum int {IGNORED, DROPPED, MERGED, TAKEN, MAYBE, UNSURE, ANY} outcome_t;
+  typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM, READY_BUDGET} ready_mode_t;
+  typedef enum int {MBIST_IDLE, MBIST_ACTIVE, MBIST_DONE} mbist_state_t;
+
+  typedef struct {
+    logic [991:0] lanes;
+    logic [127:0] entry;
+    bit alignment;
+    int case_index;
+  } grid_item_t;
+
+  typedef struct {
+    int accept_edge;
+    int base;
+    logic [63:0] words [4];
+    bit maybe;
+  } crossing_t;
+
+  typedef struct {
+    int accept_edge;
+    outcome_t expected;
+  } accept_request_t;
+
+  // design ports
+  logic clk;
+  logic [767:0] lane_tower;
+  logic [15:0] lane_valid;
+  logic [15:0] lane_sector;
+  logic [191:0] lane_crossing;
+  logic [47:0] cand_sum;
+  logic [63:0] cand_position;
+  logic cand_valid;
+  logic cand_sector;
+  logic [11:0] cand_crossing;
+  logic trig_accept;
+  logic [63:0] ro_data;
+  logic ro_valid;
+  logic ro_last;
+  logic ro_ready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic axi_phase;
+  logic rst_n;
+  logic axi_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+  logic mbist_start;
+  logic mbist_done;
+  logic [5:0] mbist_fail;
+
+  jet_trigger dut (
+    .lane_tower(lane_tower),
+    .lane_valid(lane_valid),
+    .lane_sector(lane_sector),
+    .lane_crossing(lane_crossing),
+    .cand_sum(cand_sum),
+    .cand_position(cand_position),
+    .cand_valid(cand_valid),
+    .cand_sector(cand_sector),
+    .cand_crossing(cand_crossing),
+    .trig_accept(trig_accept),
+    .ro_data(ro_data),
+    .ro_valid(ro_valid),
+    .ro_last(ro_last),
+    .ro_ready(ro_ready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .axi_phase(axi_phase),
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_directory = "tests/cases";
+  real period_ns = 12.475;
+  real drive_delay = 1.0;
+  real sample_delay = 9.0;
+  int max_edges = 40000;
+  int error_limit = 1;
+  bit verbose = 1'b0;
+  int errors = 0;
+  bit finished = 1'b0;
+  int edge_count = 0;
+  logic [5:0] expected_fail_bits = '0;
+
+  // test vectors
+  string case_names [8] = '{"workload", "seam", "plateau", "masks", "threshold", "ties", "invalid_lanes", "alignment"};
+  localparam int WORKLOAD = 0;
+  localparam int CASES = 8;
+  logic [991:0] case_grids [CASES][$];
+  logic [127:0] case_lists [CASES][$];
+  bit case_alignment [CASES][$];
+  logic [31:0] case_config [CASES][18];
+
+  // pin and grid history by edge
+  bit core_pin_at [HISTORY];
+  bit axi_pin_at [HISTORY];
+  bit phase_at [HISTORY];
+  int grid_edge [HISTORY];
+  bit grid_has_lane [HISTORY];
+  bit grid_sector [HISTORY];
+  bit grid_alignment [HISTORY];
+  bit grid_entry_known [HISTORY];
+  logic [127:0] grid_entry [HISTORY];
+
+  // configuration as the bench wrote it
+  logic [511:0] config_mask = '0;
+  logic [31:0] config_thresholds = DEFAULT_THRESHOLDS;
+  int config_latency = DEFAULT_LATENCY;
+  int config_change_edges [$];
+  int latency_change_edge = -NEVER;
+  int accept_hold = 0;
+
+  // traffic settings
+  grid_item_t grid_queue [$];
+  int stream_case = -1;
+  int stream_position = 0;
+  int idle_percent = 0;
+  int first_stream_edge = -1;
+  int last_alignment_grid_edge = -NEVER;
+  bit accept_random = 1'b0;
+  int accept_percent = 8;
+  bit accept_every_crossing = 1'b0;
+  accept_request_t accept_requests [$];
+  int last_accept_edge = -NEVER;
+  int accepts_issued = 0;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 80;
+  int ready_budget = 0;
+
+  // accept and readout model
+  crossing_t readout_expected [$];
+  int readout_word_index = 0;
+  logic [63:0] readout_buffer [4];
+  bit maybe_mode = 1'b0;
+  int maybe_taken = 0;
+  int maybe_dropped = 0;
+  int model_taken = 0;
+  int model_dropped = 0;
+  int model_discarded = 0;
+  int model_alignment = 0;
+  bit last_taken_valid = 1'b0;
+  int last_taken_base = 0;
+  int taken_edges [$];
+  int fill_start_grid = NEVER;
+  bit fill_after_mbist = 1'b0;
+  int beats_total = 0;
+  int beat_first_edge = -1;
+  int beat_last_edge = -1;
+
+  // mbist model
+  mbist_state_t mbist_state = MBIST_IDLE;
+  int mbist_start_low = 0;
+  int mbist_start_high = 0;
+  int mbist_reference_edge = 0;
+  int mbist_done_edge = -NEVER;
+  int mbist_cycles = -1;
+  int mbist_runs = 0;
+
+  // monitor state
+  bit monitors_on = 1'b0;
+  int candidate_check_start = NEVER;
+  int lists_checked = 0;
+  int lists_valid = 0;
+  int first_valid_list_edge = -1;
+  int last_valid_list_edge = -1;
+  logic [31:0] previous_axi_outputs;
+  logic [66:0] previous_readout;
+  bit previous_mbist_done = 1'b0;
+
+  int core_release_edge = 0;
+
+  // axi master state
+  int axi_write_edge = -1;
+  int axi_read_edge = -1;
+  logic [11:0] master_awaddr;
+  logic [2:0] master_awprot;
+  logic master_awvalid = 1'b0;
+  logic [31:0] master_wdata;
+  logic [3:0] master_wstrb;
+  logic master_wvalid = 1'b0;
+  logic master_bready = 1'b0;
+  logic [11:0] master_araddr;
+  logic [2:0] master_arprot;
+  logic master_arvalid = 1'b0;
+  logic master_rready = 1'b0;
+  bit write_pending = 1'b0;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  bit response_check = 1'b1;
+  bit write_request_check = 1'b0;
+  bit read_request_check = 1'b0;
+  logic [11:0] write_request_address;
+  logic [31:0] write_request_data;
+  logic [3:0] write_request_strobe;
+  int write_request_bready_delay;
+  int write_request_timeout;
+  int write_request_w_delay;
+  int write_request_aw_delay;
+  logic [1:0] write_result_response;
+  bit write_result_aborted;
+  bit read_pending = 1'b0;
+  logic [11:0] read_request_address;
+  int read_request_rready_delay;
+  int read_request_timeout;
+  logic [31:0] read_result_data;
+  logic [1:0] read_result_response;
+  bit read_result_aborted;
+
+  // error reporting
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors in test %s)", errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("ERROR cycle %0d: %s", edge_count, message);
+    if (errors >= error_limit) begin
+      finish_run();
+    end
+  endtask
+
+  function automatic int slot(int edge_number);
+    return ((edge_number % HISTORY) + HISTORY) % HISTORY;
+  endfunction
+
+  function automatic int saturate(int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  function automatic bit core_pin(int edge_number);
+    return edge_number < 1 ? 1'b0 : core_pin_at[slot(edge_number)];
+  endfunction
+
+  function automatic bit axi_pin(int edge_number);
+    return edge_number < 1 ? 1'b0 : axi_pin_at[slot(edge_number)];
+  endfunction
+
+  // the synchronized resets after an edge follow the pin as sampled one edge earlier
+  function automatic bit core_running(int edge_number);
+    return core_pin(edge_number - 1);
+  endfunction
+
+  function automatic bit axi_running(int edge_number);
+    return axi_pin(edge_number - 1);
+  endfunction
+
+  // lanes and accepts are taken from the second edge after the synchronized release
+  function automatic bit core_taken(int edge_number);
+    return core_pin(edge_number - 2);
+  endfunction
+
+  // time base
+  task automatic next_drive();
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      next_drive();
+    end
+  endtask
+
+  task automatic wait_until_edge(int edge_number);
+    while (edge_count < edge_number) begin
+      next_drive();
+    end
+  endtask
+
+  // an axi cycle: the clk cycle that ends on an axi_clk edge
+  task automatic next_axi_drive();
+    int guard;
+    guard = 0;
+    do begin
+      next_drive();
+      guard++;
+      if (guard > 64) begin
+        fail("axi_phase stayed low for 64 cycles");
+        return;
+      end
+    end while (!axi_phase);
+  endtask
+
+  task automatic to_sample_point();
+    #(sample_delay - drive_delay);
+  endtask
+
+  // vectors
+  function automatic int read_hex(string path, ref logic [991:0] values [$]);
+    int handle;
+    string line;
+    logic [991:0] value;
+    values = {};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("ERROR: cannot read %s", path);
+      return 0;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", value) == 1) begin
+        values.push_back(value);
+      end
+    end
+    $fclose(handle);
+    return values.size();
+  endfunction
+
+  function automatic void load_case(int index);
+    string prefix;
+    logic [991:0] values [$];
+    int grids;
+
+    prefix = {case_directory, "/", case_names[index]};
+    grids = read_hex({prefix, ".grids.hex"}, values);
+    foreach (values[i]) begin
+      case_grids[index].push_back(values[i]);
+    end
+    if (read_hex({prefix, ".lists.hex"}, values) != grids) begin
+      errors++;
+    end
+    foreach (values[i]) begin
+      case_lists[index].push_back(values[i][127:0]);
+    end
+    if (read_hex({prefix, ".alignment.hex"}, values) != grids) begin
+      errors++;
+    end
+    foreach (values[i]) begin
+      case_alignment[index].push_back(values[i][0]);
+    end
+    if (read_hex({prefix, ".config.hex"}, values) != 18) begin
+      errors++;
+    end
+    foreach (values[i]) begin
+      if (i < 18) begin
+        case_config[index][i] = values[i][31:0];
+      end
+    end
+    if (grids == 0 || errors > 0) begin
+      $display("ERROR: case %s is incomplete (%0d grids, %0d lists, %0d alignment flags)", case_names[index], grids,
+               case_lists[index].size(), case_alignment[index].size());
+      errors++;
+    end
+  endfunction
+
+  function automatic logic [511:0] case_mask(int index);
+    logic [511:0] mask;
+    for (int word = 0; word < 16; word++) begin
+      mask[32*word +: 32] = case_config[index][word];
+    end
+    return mask;
+  endfunction
+
+  function automatic bit config_matches_case(int index);
+    return config_mask == case_mask(index) && config_thresholds == (case_config[index][16] & THRESHOLD_FIELDS);
+  endfunction
+
+  function automatic int clamp_latency(int value);
+    if (value < 24) begin
+      return 24;
+    end
+    if (value > 500) begin
+      return 500;
+    end
+    return value;
+  endfunction
+
+  function automatic void note_config_change(int edge_number);
+    config_change_edges.push_back(edge_number);
+    while (config_change_edges.size() > 0 && config_change_edges[0] < edge_number - 200) begin
+      void'(config_change_edges.pop_front());
+    end
+  endfunction
+
+  // masks act at edge 1 and thresholds at edge 6 of a grid, so a write near a grid leaves its list open
+  function automatic bit config_changed_near(int grid);
+    foreach (config_change_edges[i]) begin
+      if (config_change_edges[i] >= grid - 3 && config_change_edges[i] <= grid + 8) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // lane driver
+  function automatic grid_item_t idle_item();
+    grid_item_t item;
+    item.lanes = '0;
+    for (int word = 0; word < 31; word++) begin
+      item.lanes[32*word +: 32] = $urandom;
+    end
+    item.lanes[783:768] = '0;
+    item.entry = '0;
+    item.alignment = 1'b0;
+    item.case_index = -1;
+    return item;
+  endfunction
+
+  function automatic grid_item_t case_item(int index, int position);
+    grid_item_t item;
+    item.lanes = case_grids[index][position];
+    item.entry = case_lists[index][position];
+    item.alignment = case_alignment[index][position];
+    item.case_index = index;
+    return item;
+  endfunction
+
+  function automatic void record_grid(int edge_number, grid_item_t item);
+    int index;
+    bit has_lane;
+    index = slot(edge_number);
+    has_lane = |item.lanes[783:768];
+    grid_edge[index] = edge_number;
+    grid_has_lane[index] = has_lane;
+    grid_alignment[index] = item.alignment;
+    grid_sector[index] = 1'b0;
+    grid_entry[index] = '0;
+    grid_entry_known[index] = 1'b1;
+    if (has_lane) begin
+      grid_sector[index] = item.lanes[784 + reference_lane(item.lanes)];
+      if (item.case_index >= 0 && config_matches_case(item.case_index)) begin
+        grid_entry[index] = item.entry;
+      end else begin
+        grid_entry[index] = list_entry(item.lanes, config_mask, config_thresholds);
+      end
+    end
+    if (item.alignment) begin
+      last_alignment_grid_edge = edge_number;
+      if (core_taken(edge_number)) begin
+        model_alignment = saturate(model_alignment + 1);
+      end
+    end
+  endfunction
+
+  task automatic drive_grid();
+    grid_item_t item;
+    int edge_number;
+    edge_number = edge_count + 1;
+    if (grid_queue.size() > 0) begin
+      item = grid_queue.pop_front();
+    end else if (stream_case >= 0 && $urandom_range(99) >= idle_percent) begin
+      item = case_item(stream_case, stream_position);
+      stream_position = (stream_position + 1) % case_grids[stream_case].size();
+    end else begin
+      item = idle_item();
+    end
+    if (item.case_index >= 0 && first_stream_edge < 0) begin
+      first_stream_edge = edge_number;
+    end
+    lane_tower = item.lanes[767:0];
+    lane_valid = item.lanes[783:768];
+    lane_sector = item.lanes[799:784];
+    lane_crossing = item.lanes[991:800];
+    record_grid(edge_number, item);
+  endtask
+
+  initial begin : lane_driver
+    grid_item_t item;
+    item = idle_item();
+    lane_tower = item.lanes[767:0];
+    lane_valid = '0;
+    lane_sector = item.lanes[799:784];
+    lane_crossing = item.lanes[991:800];
+    forever begin
+      next_drive();
+      drive_grid();
+    end
+  end
+
+  // accept model
+  function automatic bit grid_known(int grid);
+    int index;
+    index = slot(grid);
+    return grid >= 1 && grid_edge[index] == grid && grid_entry_known[index] && !config_changed_near(grid);
+  endfunction
+
+  // 1: written since the fill count began, 0: not written, 2: too close to the boundary to say
+  function automatic int base_written(int base);
+    if (fill_after_mbist) begin
+      if (base >= mbist_done_edge + 3) begin
+        return 1;
+      end
+      if (base <= mbist_done_edge - 21) begin
+        return 0;
+      end
+      return 2;
+    end
+    return base >= fill_start_grid ? 1 : 0;
+  endfunction
+
+  function automatic int recent_takes(int accept_edge);
+    int count;
+    count = 0;
+    foreach (taken_edges[i]) begin
+      if (taken_edges[i] >= accept_edge - 24) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int outstanding_words();
+    return 4 * readout_expected.size() - readout_word_index;
+  endfunction
+
+  function automatic outcome_t decide_for_base(int accept_edge, int base);
+    int written;
+    if (last_taken_valid && (((base - last_taken_base) % 512) + 512) % 512 == 0) begin
+      return MERGED;
+    end
+    written = base_written(base);
+    if (written == 0) begin
+      return DROPPED;
+    end
+    if (written == 2) begin
+      return UNSURE;
+    end
+    if (!grid_known(base) || !grid_known(base + 1)) begin
+      return UNSURE;
+    end
+    if (maybe_mode) begin
+      return MAYBE;
+    end
+    if (outstanding_words() > 256) begin
+      return DROPPED;
+    end
+    if (outstanding_words() > 252 || recent_takes(accept_edge) > 2) begin
+      return UNSURE;
+    end
+    return TAKEN;
+  endfunction
+
+  function automatic outcome_t predict_accept(int accept_edge, output int base);
+    int grid;
+    int index;
+    int written;
+    outcome_t first;
+    outcome_t second;
+    base = 0;
+    if (!core_taken(accept_edge)) begin
+      return IGNORED;
+    end
+    if (mbist_state == MBIST_ACTIVE) begin
+      if (accept_edge < mbist_start_low - 2) begin
+        return UNSURE;
+      end
+      if (accept_edge <= mbist_start_high + 1) begin
+        return UNSURE;
+      end
+      if (accept_edge < mbist_start_low + MARCH_CYCLES - 10) begin
+        return DROPPED;
+      end
+      return UNSURE;
+    end
+    if (mbist_state == MBIST_DONE && accept_edge <= mbist_done_edge + 2) begin
+      return UNSURE;
+    end
+    if (accept_hold > 0 || accept_edge - latency_change_edge < 8) begin
+      return UNSURE;
+    end
+    grid = accept_edge - config_latency;
+    index = slot(grid);
+
+    // the sector history knows the sector only of entries written since the fill count began
+    written = base_written(grid);
+    if (written == 2) begin
+      return UNSURE;
+    end
+    if (written == 1) begin
+      if (grid_edge[index] != grid) begin
+        return UNSURE;
+      end
+      base = grid_sector[index] ? grid - 1 : grid;
+      return decide_for_base(accept_edge, base);
+    end
+    first = decide_for_base(accept_edge, grid);
+    second = decide_for_base(accept_edge, grid - 1);
+    if (first == second && first != TAKEN && first != MAYBE) begin
+      return first;
+    end
+    return UNSURE;
+  endfunction
+
+  function automatic crossing_t crossing_of(int accept_edge, int base);
+    crossing_t crossing;
+    logic [127:0] first;
+    logic [127:0] second;
+    first = grid_entry[slot(base)];
+    second = grid_entry[slot(base + 1)];
+    crossing.accept_edge = accept_edge;
+    crossing.base = base;
+    crossing.words[0] = first[63:0];
+    crossing.words[1] = first[127:64];
+    crossing.words[2] = second[63:0];
+    crossing.words[3] = second[127:64];
+    crossing.maybe = 1'b0;
+    return crossing;
+  endfunction
+
+  function automatic void apply_accept(int accept_edge, outcome_t outcome, int base);
+    crossing_t crossing;
+    if (verbose) begin
+      $display("accept at edge %0d: grid %0d, %s, base %0d", accept_edge, accept_edge - config_latency, outcome.name(),
+               base);
+    end
+    last_accept_edge = accept_edge;
+    accepts_issued++;
+    case (outcome)
+      DROPPED: begin
+        model_dropped = saturate(model_dropped + 1);
+      end
+      TAKEN: begin
+        model_taken = saturate(model_taken + 1);
+        last_taken_valid = 1'b1;
+        last_taken_base = base;
+        taken_edges.push_back(accept_edge);
+        while (taken_edges.size() > 8) begin
+          void'(taken_edges.pop_front());
+        end
+        readout_expected.push_back(crossing_of(accept_edge, base));
+      end
+      MAYBE: begin
+        crossing = crossing_of(accept_edge, base);
+        crossing.maybe = 1'b1;
+        readout_expected.push_back(crossing);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  task automatic drive_accept();
+    int accept_edge;
+    int base;
+    bit issue;
+    outcome_t outcome;
+    accept_request_t request;
+    accept_edge = edge_count + 1;
+    issue = 1'b0;
+    outcome = UNSURE;
+    while (accept_requests.size() > 0 && accept_requests[0].accept_edge < accept_edge) begin
+      fail($sformatf("bench: directed accept for edge %0d was missed", accept_requests[0].accept_edge));
+      void'(accept_requests.pop_front());
+    end
+    if (accept_requests.size() > 0 && accept_requests[0].accept_edge == accept_edge) begin
+      request = accept_requests.pop_front();
+      outcome = predict_accept(accept_edge, base);
+      if (outcome == UNSURE) begin
+        fail($sformatf("bench: directed accept at edge %0d has no predictable outcome", accept_edge));
+      end else if (request.expected != ANY && outcome != request.expected) begin
+        fail($sformatf("bench: directed accept at edge %0d is %s by the rules, the test meant %s", accept_edge,
+                       outcome.name(), request.expected.name()));
+      end
+      issue = 1'b1;
+    end else if (accept_every_crossing) begin
+      outcome = predict_accept(accept_edge, base);
+      if (grid_edge[slot(accept_edge - config_latency)] == accept_edge - config_latency
+          && !grid_sector[slot(accept_edge - config_latency)] && outcome != UNSURE) begin
+        issue = 1'b1;
+      end
+    end else if (accept_random) begin
+      if ($urandom_range(99) < accept_percent || (last_accept_edge == accept_edge - 1 && $urandom_range(99) < 40)) begin
+        outcome = predict_accept(accept_edge, base);
+        issue = outcome != UNSURE && (outcome != MAYBE || maybe_mode);
+      end
+    end
+    trig_accept = issue;
+    if (issue && outcome != UNSURE) begin
+      apply_accept(accept_edge, outcome, base);
+    end
+  endtask
+
+  initial begin : accept_driver
+    trig_accept = 1'b0;
+    forever begin
+      next_drive();
+      drive_accept();
+    end
+  end
+
+  task automatic request_accept(int accept_edge, outcome_t expected);
+    accept_request_t request;
+    request.accept_edge = accept_edge;
+    request.expected = expected;
+    accept_requests.push_back(request);
+    accept_requests.sort(item) with (item.accept_edge);
+  endtask
+
+  // first accept edge from earliest whose selected grid has the given sector
+  function automatic int accept_edge_for_sector(int earliest, bit sector);
+    for (int accept_edge = earliest; accept_edge < earliest + 64; accept_edge++) begin
+      int grid;
+      grid = accept_edge - config_latency;
+      if (grid_edge[slot(grid)] == grid && grid_has_lane[slot(grid)] && grid_sector[slot(grid)] == sector) begin
+        return accept_edge;
+      end
+    end
+    return -1;
+  endfunction
+
+  // readout receiver
+  initial begin : ready_driver
+    ro_ready = 1'b0;
+    forever begin
+      next_drive();
+      case (ready_mode)
+        READY_LOW: ro_ready = 1'b0;
+        READY_HIGH: ro_ready = 1'b1;
+        READY_RANDOM: ro_ready = $urandom_range(99) < ready_percent;
+        READY_BUDGET: begin
+          ro_ready = ready_budget > 0;
+          if (ro_ready && ro_valid) begin
+            ready_budget--;
+          end
+        end
+        default: ro_ready = 1'b0;
+      endcase
+    end
+  end
+
+  // mbist model
+  function automatic void mbist_started(int low, int high, int reference_edge);
+    crossing_t kept;
+    if (mbist_state == MBIST_ACTIVE || !core_running(edge_count)) begin
+      return;
+    end
+    if (maybe_mode) begin
+      $display("ERROR: bench started MBIST with unresolved accepts");
+      errors++;
+    end
+
+    // the output queue keeps the crossing that it is sending, the rest is discarded
+    if (readout_expected.size() > 0) begin
+      kept = readout_expected[0];
+      model_discarded = saturate(model_discarded + readout_expected.size() - 1);
+      readout_expected = {};
+      readout_expected.push_back(kept);
+    end
+    mbist_state = MBIST_ACTIVE;
+    mbist_start_low = low;
+    mbist_start_high = high;
+    mbist_reference_edge = reference_edge;
+    taken_edges = {};
+  endfunction
+
+  // register model
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    value = old_value;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      if (strobe[byte_index]) begin
+        value[8*byte_index +: 8] = data[8*byte_index +: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic bit is_mask_address(logic [11:0] address);
+    return address >= MASK_ADDRESS && address < MASK_ADDRESS + 12'h040 && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit is_core_address(logic [11:0] address);
+    return address >= MBIST_CONTROL_ADDRESS && address <= ALIGNMENT_ADDRESS && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit is_writable(logic [11:0] address);
+    return address == LATENCY_ADDRESS || address == THRESHOLD_ADDRESS || address == MBIST_CONTROL_ADDRESS
+        || is_mask_address(address);
+  endfunction
+
+  function automatic bit is_mapped(logic [11:0] address);
+    return address == ID_ADDRESS || is_writable(address) || is_core_address(address);
+  endfunction
+
+  function automatic bit mbist_running();
+    return mbist_state == MBIST_ACTIVE;
+  endfunction
+
+  function automatic logic [31:0] expected_register(logic [11:0] address);
+    case (address)
+      ID_ADDRESS: return ID_VALUE;
+      LATENCY_ADDRESS: return 32'(config_latency);
+      THRESHOLD_ADDRESS: return config_thresholds;
+      MBIST_CONTROL_ADDRESS: return {31'b0, mbist_running()};
+      MBIST_STATUS_ADDRESS: return {22'b0, mbist_running(), mbist_state == MBIST_DONE, 2'b0,
+                                    mbist_state == MBIST_DONE ? expected_fail_bits : 6'b0};
+      TAKEN_ADDRESS: return 32'(model_taken);
+      DROPPED_ADDRESS: return 32'(model_dropped);
+      DISCARDED_ADDRESS: return 32'(model_discarded);
+      ALIGNMENT_ADDRESS: return 32'(model_alignment);
+      default: begin
+        if (is_mask_address(address)) begin
+          return config_mask[32*((address - MASK_ADDRESS) >> 2) +: 32];
+        end
+        return 32'b0;
+      end
+    endcase
+  endfunction
+
+  function automatic void register_written(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int edge_number);
+    logic [31:0] value;
+    if (address == LATENCY_ADDRESS) begin
+      value = merge_bytes(32'(config_latency), data, strobe);
+      config_latency = clamp_latency(int'(value[8:0]));
+      latency_change_edge = edge_number;
+    end else if (address == THRESHOLD_ADDRESS) begin
+      config_thresholds = merge_bytes(config_thresholds, data, strobe) & THRESHOLD_FIELDS;
+      note_config_change(edge_number);
+    end else if (is_mask_address(address)) begin
+      value = merge_bytes(config_mask[32*((address - MASK_ADDRESS) >> 2) +: 32], data, strobe);
+      config_mask[32*((address - MASK_ADDRESS) >> 2) +: 32] = value;
+      note_config_change(edge_number);
+    end else if (address == MBIST_CONTROL_ADDRESS && strobe[0] && data[0]) begin
+      mbist_started(edge_number - 1, edge_number + 3, edge_number);
+    end
+  endfunction
+
+  function automatic void config_defaults(int edge_number);
+    config_mask = '0;
+    config_thresholds = DEFAULT_THRESHOLDS;
+    config_latency = DEFAULT_LATENCY;
+    latency_change_edge = edge_number + 6;
+    for (int offset = 0; offset <= 6; offset++) begin
+      note_config_change(edge_number + offset);
+    end
+  endfunction
+
+  // axi master, launching and sampling on the axi_clk edges that axi_phase marks
+  task automatic axi_idle_write();
+    master_awvalid = 1'b0;
+    master_wvalid = 1'b0;
+    master_awaddr = 12'($urandom);
+    master_wdata = $urandom;
+    master_wstrb = 4'($urandom);
+    master_awprot = 3'($urandom);
+  endtask
+
+  task automatic axi_idle_read();
+    master_arvalid = 1'b0;
+    master_araddr = 12'($urandom);
+    master_arprot = 3'($urandom);
+  endtask
+
+  // the master's outputs hold only through the cycle that ends on its own edge, as a 12.5 ns input delay gives,
+  // and carry random values in the other cycle
+  initial begin : axi_pins
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(drive_delay + 0.05 * period_ns);
+      if (axi_phase) begin
+        s_axi_awaddr = master_awaddr;
+        s_axi_awprot = master_awprot;
+        s_axi_awvalid = master_awvalid;
+        s_axi_wdata = master_wdata;
+        s_axi_wstrb = master_wstrb;
+        s_axi_wvalid = master_wvalid;
+        s_axi_bready = master_bready;
+        s_axi_araddr = master_araddr;
+        s_axi_arprot = master_arprot;
+        s_axi_arvalid = master_arvalid;
+        s_axi_rready = master_rready;
+      end else begin
+        {s_axi_awaddr, s_axi_awprot, s_axi_awvalid, s_axi_wvalid, s_axi_bready} = 18'($urandom);
+        {s_axi_araddr, s_axi_arprot, s_axi_arvalid, s_axi_rready} = 17'($urandom);
+        s_axi_wdata = $urandom;
+        s_axi_wstrb = 4'($urandom);
+      end
+    end
+  end
+
+  // one process for each channel pair, so that a write and a read can run in the same cycles
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit aborted, input int bready_delay = 0,
+                           input int timeout = 40, input int w_delay = 0, input int aw_delay = 0);
+    wait (!write_pending);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_request_bready_delay = bready_delay;
+    write_request_timeout = timeout;
+    write_request_w_delay = w_delay;
+    write_request_aw_delay = aw_delay;
+    write_pending = 1'b1;
+    wait (!write_pending);
+    response = write_result_response;
+    aborted = write_result_aborted;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted, input int rready_delay = 0, input int timeout = 40);
+    wait (!read_pending);
+    read_request_address = address;
+    read_request_rready_delay = rready_delay;
+    read_request_timeout = timeout;
+    read_pending = 1'b1;
+    wait (!read_pending);
+    data = read_result_data;
+    response = read_result_response;
+    aborted = read_result_aborted;
+  endtask
+
+  initial begin : axi_write_agent
+    forever begin
+      wait (write_pending);
+      write_transfer(write_request_address, write_request_data, write_request_strobe, write_result_response,
+                     write_result_aborted, write_request_bready_delay, write_request_timeout, write_request_w_delay,
+                     write_request_aw_delay);
+      if (write_request_check && !write_result_aborted) begin
+        check_write_response(write_request_address, write_request_data, write_result_response);
+        if (errors >= error_limit) begin
+          finish_run();
+        end
+      end
+      write_request_check = 1'b0;
+      write_outstanding = 1'b0;
+      write_pending = 1'b0;
+    end
+  end
+
+  initial begin : axi_read_agent
+    forever begin
+      wait (read_pending);
+      read_transfer(read_request_address, read_result_data, read_result_response, read_result_aborted,
+                    read_request_rready_delay, read_request_timeout);
+      if (read_request_check && !read_result_aborted) begin
+        check_read_data(read_request_address, read_result_data, read_result_response);
+        if (errors >= error_limit) begin
+          finish_run();
+        end
+      end
+      read_request_check = 1'b0;
+      read_outstanding = 1'b0;
+      read_pending = 1'b0;
+    end
+  end
+
+  task automatic write_transfer(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response, output bit aborted, input int bready_delay,
+                                input int timeout, input int w_delay, input int aw_delay);
+    int cycles;
+    int handshake_edge;
+    bit address_sent;
+    bit data_sent;
+    bit accepted;
+    logic [1:0] held_response;
+
+    aborted = 1'b0;
+    response = 2'bxx;
+    next_axi_drive();
+    cycles = 0;
+    accepted = 1'b0;
+    while (!accepted) begin
+      address_sent = cycles >= aw_delay;
+      data_sent = cycles >= w_delay;
+      if (address_sent) begin
+        master_awaddr = address;
+        master_awvalid = 1'b1;
+      end
+      if (data_sent) begin
+        master_wdata = data;
+        master_wstrb = strobe;
+        master_wvalid = 1'b1;
+      end
+      master_bready = bready_delay == 0;
+      to_sample_point();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+      end else if (s_axi_awready != s_axi_wready) begin
+        fail($sformatf("write to %03h: AWREADY %0d and WREADY %0d differ", address, s_axi_awready, s_axi_wready));
+      end else if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) begin
+        fail($sformatf("write to %03h taken with AWVALID %0d WVALID %0d", address, s_axi_awvalid, s_axi_wvalid));
+      end else if (s_axi_awready) begin
+        accepted = 1'b1;
+        write_outstanding = 1'b1;
+        handshake_edge = edge_count + 1;
+        axi_write_edge = handshake_edge;
+        if (!axi_running(handshake_edge)) begin
+          fail($sformatf("write to %03h accepted at edge %0d while the AXI reset was asserted", address, handshake_edge));
+        end
+        if (is_writable(address)) begin
+          register_written(address, data, strobe, handshake_edge);
+        end
+      end
+      if (aborted) begin
+        break;
+      end
+      cycles++;
+      if (!accepted && cycles > timeout) begin
+        fail($sformatf("write to %03h not accepted in %0d AXI cycles", address, timeout));
+        aborted = 1'b1;
+        break;
+      end
+      next_axi_drive();
+    end
+    axi_idle_write();
+    if (aborted) begin
+      master_bready = 1'b0;
+      return;
+    end
+
+    // response in the next cycle, held until BREADY
+    cycles = 0;
+    forever begin
+      master_bready = cycles >= bready_delay;
+      to_sample_point();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (cycles == 0 && !s_axi_bvalid) begin
+        fail($sformatf("write to %03h: BVALID not high in the cycle after the handshake", address));
+      end
+      if (cycles > 0 && s_axi_bvalid && s_axi_bresp !== held_response) begin
+        fail($sformatf("write to %03h: BRESP changed from %0d to %0d while BVALID held", address, held_response,
+                       s_axi_bresp));
+      end
+      held_response = s_axi_bresp;
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        break;
+      end
+      cycles++;
+      if (cycles > timeout + bready_delay) begin
+        fail($sformatf("write to %03h: no BVALID", address));
+        aborted = 1'b1;
+        break;
+      end
+      next_axi_drive();
+    end
+    next_axi_drive();
+    master_bready = 1'b0;
+  endtask
+
+  task automatic read_transfer(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                               output bit aborted, input int rready_delay, input int timeout);
+    int cycles;
+    int handshake_edge;
+    bit accepted;
+    logic [33:0] held;
+
+    aborted = 1'b0;
+    data = 'x;
+    response = 2'bxx;
+    next_axi_drive();
+    cycles = 0;
+    accepted = 1'b0;
+    while (!accepted) begin
+      master_araddr = address;
+      master_arvalid = 1'b1;
+      master_rready = rready_delay == 0;
+      to_sample_point();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (s_axi_arready) begin
+        accepted = 1'b1;
+        read_outstanding = 1'b1;
+        handshake_edge = edge_count + 1;
+        axi_read_edge = handshake_edge;
+        if (!axi_running(handshake_edge)) begin
+          fail($sformatf("read of %03h accepted at edge %0d while the AXI reset was asserted", address, handshake_edge));
+        end
+        break;
+      end
+      cycles++;
+      if (cycles > timeout) begin
+        fail($sformatf("read of %03h not accepted in %0d AXI cycles", address, timeout));
+        aborted = 1'b1;
+        break;
+      end
+      next_axi_drive();
+    end
+    next_axi_drive();
+    axi_idle_read();
+    if (aborted) begin
+      master_rready = 1'b0;
+      return;
+    end
+
+    cycles = 0;
+    forever begin
+      master_rready = cycles >= rready_delay;
+      to_sample_point();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (cycles == 0 && !s_axi_rvalid) begin
+        fail($sformatf("read of %03h: RVALID not high in the cycle after ARREADY", address));
+      end
+      if (cycles > 0 && s_axi_rvalid && {s_axi_rresp, s_axi_rdata} !== held) begin
+        fail($sformatf("read of %03h: RDATA/RRESP changed from %h to %h while RVALID held", address, held,
+                       {s_axi_rresp, s_axi_rdata}));
+      end
+      held = {s_axi_rresp, s_axi_rdata};
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        break;
+      end
+      cycles++;
+      if (cycles > timeout + rready_delay) begin
+        fail($sformatf("read of %03h: no RVALID", address));
+        aborted = 1'b1;
+        break;
+      end
+      next_axi_drive();
+    end
+    next_axi_drive();
+    master_rready = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit aborted;
+    write_request_check = 1'b1;
+    axi_write(address, data, strobe, response, aborted);
+  endtask
+
+  task automatic check_register(logic [11:0] address, int timeout = 40);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    read_request_check = 1'b1;
+    axi_read(address, data, response, aborted, 0, timeout);
+  endtask
+
+  function automatic void check_write_response(logic [11:0] address, logic [31:0] data, logic [1:0] response);
+    logic [1:0] expected;
+    expected = is_writable(address) ? OKAY : SLVERR;
+    if (response !== expected) begin
+      $display("ERROR cycle %0d: write of %08h to %03h: BRESP %0d, expected %0d", edge_count, data, address, response,
+               expected);
+      errors++;
+    end
+  endfunction
+
+  function automatic void check_read_data(logic [11:0] address, logic [31:0] data, logic [1:0] response);
+    logic [31:0] expected;
+    logic [1:0] expected_response;
+    expected = expected_register(address);
+    expected_response = is_mapped(address) ? OKAY : SLVERR;
+    if (data !== expected || response !== expected_response) begin
+      $display("ERROR cycle %0d: read of %03h: %08h response %0d, expected %08h response %0d", edge_count, address, data,
+               response, expected, expected_response);
+      errors++;
+    end
+  endfunction
+
+  task automatic write_config_case(int index);
+    for (int word = 0; word < 16; word++) begin
+      write_register(MASK_ADDRESS + 12'(4*word), case_config[index][word]);
+    end
+    write_register(THRESHOLD_ADDRESS, case_config[index][16]);
+    accept_hold++;
+    write_register(LATENCY_ADDRESS, case_config[index][17]);
+    accept_hold--;
+  endtask
+
+  task automatic check_config();
+    check_register(LATENCY_ADDRESS);
+    check_register(THRESHOLD_ADDRESS);
+    for (int word = 0; word < 16; word++) begin
+      check_register(MASK_ADDRESS + 12'(4*word));
+    end
+  endtask
+
+  task automatic write_latency(int value);
+    accept_hold++;
+    write_register(LATENCY_ADDRESS, 32'(value));
+    accept_hold--;
+    check_register(LATENCY_ADDRESS);
+  endtask
+
+  // counters, read once no accept or alignment error is in flight
+  task automatic check_counters();
+    bit saved;
+    saved = accept_random;
+    accept_random = 1'b0;
+    while (edge_count - last_accept_edge < 12 || accept_requests.size() > 0) begin
+      next_drive();
+    end
+    check_register(TAKEN_ADDRESS);
+    check_register(DROPPED_ADDRESS);
+    check_register(DISCARDED_ADDRESS);
+    while (edge_count - last_alignment_grid_edge < 12 || alignment_ahead(16)) begin
+      next_drive();
+    end
+    check_register(ALIGNMENT_ADDRESS);
+    accept_random = saved;
+  endtask
+
+  // an alignment error among the next grids would change the counter while it is read
+  function automatic bit alignment_ahead(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i < grid_queue.size()) begin
+        if (grid_queue[i].alignment) begin
+          return 1'b1;
+        end
+      end else if (stream_case >= 0) begin
+        if (case_alignment[stream_case][(stream_position + i - grid_queue.size()) % case_grids[stream_case].size()]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_readout_idle(int timeout = 3000);
+    int start;
+    start = edge_count;
+    while (readout_expected.size() > 0 || ro_valid) begin
+      next_drive();
+      if (edge_count - start > timeout) begin
+        fail($sformatf("readout did not finish: %0d crossings still expected, word %0d", readout_expected.size(),
+                       readout_word_index));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_mbist_done(int timeout = 7000);
+    int start;
+    start = edge_count;
+    while (mbist_state == MBIST_ACTIVE) begin
+      next_drive();
+      if (edge_count - start > timeout) begin
+        fail($sformatf("mbist_done did not rise within %0d cycles of edge %0d", timeout, start));
+        return;
+      end
+    end
+  endtask
+
+  // resets
+  function automatic void core_reset_flush();
+    readout_expected = {};
+    readout_word_index = 0;
+    model_taken = 0;
+    model_dropped = 0;
+    model_discarded = 0;
+    model_alignment = 0;
+    last_taken_valid = 1'b0;
+    taken_edges = {};
+    fill_after_mbist = 1'b0;
+    mbist_state = MBIST_IDLE;
+    maybe_mode = 1'b0;
+  endfunction
+
+  task automatic assert_axi_reset();
+    axi_rst_n = 1'b0;
+    config_defaults(edge_count + 1);
+  endtask
+
+  task automatic pulse_resets(bit core, bit axi, int cycles);
+    next_drive();
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (axi) begin
+      assert_axi_reset();
+    end
+    wait_cycles(cycles);
+    if (core) begin
+      rst_n = 1'b1;
+      core_release_edge = edge_count + 1;
+    end
+    if (axi) begin
+      axi_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic start_run(bit settle = 1'b1);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+    master_bready = 1'b0;
+    master_rready = 1'b0;
+    axi_idle_write();
+    axi_idle_read();
+    config_defaults(0);
+    wait_cycles(4);
+    monitors_on = 1'b1;
+    candidate_check_start = edge_count;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    core_release_edge = edge_count + 1;
+    if (settle) begin
+      wait_cycles(4);
+    end
+  endtask
+
+  // monitors, all at the sample point in a fixed order
+  task automatic check_candidates(int sample_edge);
+    int grid;
+    int index;
+    bit killed;
+    logic [127:0] expected;
+    logic [127:0] seen;
+    grid = sample_edge - LIST_LATENCY;
+    if (grid < candidate_check_start) begin
+      return;
+    end
+    index = slot(grid);
+    if (grid_edge[index] != grid) begin
+      return;
+    end
+    seen = '0;
+    for (int i = 0; i < 8; i++) begin
+      seen[14*i +: 14] = {cand_sum[6*i +: 6], cand_position[8*i +: 8]};
+    end
+    seen[123:112] = cand_crossing;
+    seen[124] = cand_sector;
+    seen[125] = cand_valid;
+    if (cand_valid) begin
+      lists_valid++;
+      if (first_valid_list_edge < 0) begin
+        first_valid_list_edge = sample_edge;
+      end
+      last_valid_list_edge = sample_edge;
+    end
+
+    // lists of grids sampled in reset are empty and invalid, lists caught in flight by a reset are invalid
+    if (!core_taken(grid)) begin
+      if (cand_valid || seen[111:0] != '0) begin
+        fail($sformatf("list of grid %0d (sampled under rst_n): valid %0d candidates %h, expected an invalid empty list",
+                       grid, cand_valid, seen[111:0]));
+      end
+      return;
+    end
+    killed = 1'b0;
+    for (int edge_number = grid; edge_number <= grid + LIST_LATENCY - 1; edge_number++) begin
+      if (!core_running(edge_number)) begin
+        killed = 1'b1;
+      end
+    end
+    if (killed) begin
+      if (cand_valid) begin
+        fail($sformatf("list of grid %0d is valid although rst_n was asserted on its way", grid));
+      end
+      return;
+    end
+    if (!core_running(sample_edge)) begin
+      return;
+    end
+    expected = grid_entry[index];
+    if (grid_entry_known[index] && !config_changed_near(grid)) begin
+      if (seen !== expected) begin
+        fail($sformatf("list of grid %0d at edge %0d: %h, expected %h", grid, sample_edge, seen, expected));
+      end
+      lists_checked++;
+    end else if (seen[125:112] !== expected[125:112]) begin
+      fail($sformatf("list of grid %0d: valid %0d sector %0d crossing %0d, expected %0d %0d %0d", grid, seen[125],
+                     seen[124], seen[123:112], expected[125], expected[124], expected[123:112]));
+    end
+  endtask
+
+  // a crossing read out while the taken accepts are not known: the first accept in order whose words match
+  function automatic bit resolve_maybe_crossing(logic [63:0] words [4]);
+    int match;
+    match = -1;
+    foreach (readout_expected[i]) begin
+      if (readout_expected[i].words == words) begin
+        match = i;
+        break;
+      end
+      if (!readout_expected[i].maybe) begin
+        break;
+      end
+    end
+    if (match < 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < match; i++) begin
+      void'(readout_expected.pop_front());
+      maybe_dropped++;
+    end
+    last_taken_valid = 1'b1;
+    last_taken_base = readout_expected[0].base;
+    void'(readout_expected.pop_front());
+    maybe_taken++;
+    return 1'b1;
+  endfunction
+
+  task automatic handle_beat(int beat_edge);
+    crossing_t head;
+    beats_total++;
+    if (beat_first_edge < 0) begin
+      beat_first_edge = beat_edge;
+    end
+    beat_last_edge = beat_edge;
+    if (readout_expected.size() == 0) begin
+      fail($sformatf("readout word %h (last %0d) at edge %0d with no crossing expected", ro_data, ro_last, beat_edge));
+      return;
+    end
+    head = readout_expected[0];
+    if (ro_last != (readout_word_index == 3)) begin
+      fail($sformatf("ro_last %0d on word %0d of the crossing accepted at edge %0d", ro_last, readout_word_index,
+                     head.accept_edge));
+    end
+    if (head.maybe) begin
+      readout_buffer[readout_word_index] = ro_data;
+      readout_word_index++;
+      if (readout_word_index == 4) begin
+        readout_word_index = 0;
+        if (!resolve_maybe_crossing(readout_buffer)) begin
+          fail($sformatf("readout crossing %h %h %h %h matches no accept in order (lost or repeated)", readout_buffer[0],
+                         readout_buffer[1], readout_buffer[2], readout_buffer[3]));
+        end
+      end
+      return;
+    end
+    if (ro_data !== head.words[readout_word_index]) begin
+      fail($sformatf("readout word %0d of the crossing accepted at edge %0d (base grid %0d): %h, expected %h",
+                     readout_word_index, head.accept_edge, head.base, ro_data, head.words[readout_word_index]));
+    end
+    readout_word_index++;
+    if (readout_word_index == 4) begin
+      readout_word_index = 0;
+      void'(readout_expected.pop_front());
+    end
+  endtask
+
+  task automatic check_readout(int sample_edge);
+    logic [66:0] now;
+    now = {ro_valid, ro_ready, ro_last, ro_data};
+    if (!core_running(sample_edge)) begin
+      if (ro_valid) begin
+        fail("ro_valid high under rst_n");
+      end
+      previous_readout = now;
+      return;
+    end
+    if (core_running(sample_edge - 1) && previous_readout[66] && !previous_readout[65]) begin
+      if (!ro_valid) begin
+        fail($sformatf("ro_valid fell without a handshake (word %h)", previous_readout[63:0]));
+      end else if ({ro_last, ro_data} !== previous_readout[64:0]) begin
+        fail($sformatf("ro_data/ro_last changed while stalled: %0d %h, before %0d %h", ro_last, ro_data,
+                       previous_readout[64], previous_readout[63:0]));
+      end
+    end
+    if (mbist_state == MBIST_ACTIVE && readout_expected.size() == 0 && sample_edge >= mbist_start_high + 10
+        && ro_valid) begin
+      fail("ro_valid high during MBIST after the kept crossing");
+    end
+    if (ro_valid && ro_ready) begin
+      handle_beat(sample_edge + 1);
+    end
+    previous_readout = now;
+  endtask
+
+  task automatic check_axi_outputs(int sample_edge);
+    logic [31:0] now;
+    bit quiet;
+    now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
+           s_axi_rdata[22:0]};
+    if (now !== previous_axi_outputs && !phase_at[slot(sample_edge - 1)] && axi_running(sample_edge)) begin
+      fail($sformatf("AXI outputs changed after edge %0d, which is not an axi_clk edge", sample_edge));
+    end
+    previous_axi_outputs = now;
+
+    // a response needs a transfer of the master's
+    if (response_check && axi_phase && axi_running(sample_edge - 4)) begin
+      if (s_axi_bvalid && !write_outstanding) begin
+        fail("BVALID high with no write outstanding");
+      end
+      if (s_axi_rvalid && !read_outstanding) begin
+        fail("RVALID high with no read outstanding");
+      end
+    end
+
+    quiet = 1'b1;
+    for (int edge_number = sample_edge - 3; edge_number <= sample_edge; edge_number++) begin
+      if (axi_pin(edge_number)) begin
+        quiet = 1'b0;
+      end
+    end
+    if (quiet && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
+      fail($sformatf("AXI ready or valid high under axi_rst_n: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    end
+
+    quiet = 1'b1;
+    for (int edge_number = sample_edge - 5; edge_number <= sample_edge; edge_number++) begin
+      if (core_pin(edge_number)) begin
+        quiet = 1'b0;
+      end
+    end
+    if (quiet && axi_phase) begin
+      if (s_axi_awvalid && s_axi_wvalid && is_core_address(s_axi_awaddr) && (s_axi_awready || s_axi_wready)) begin
+        fail($sformatf("write to clk register %03h ready under rst_n", s_axi_awaddr));
+      end
+      if (s_axi_arvalid && is_core_address(s_axi_araddr) && s_axi_arready) begin
+        fail($sformatf("read of clk register %03h ready under rst_n", s_axi_araddr));
+      end
+    end
+  endtask
+
+  task automatic check_phase(int sample_edge);
+    bit both_held;
+    bit one_running;
+    both_held = 1'b1;
+    one_running = 1'b1;
+    for (int edge_number = sample_edge - 2; edge_number <= sample_edge; edge_number++) begin
+      if (core_running(edge_number) || axi_running(edge_number)) begin
+        both_held = 1'b0;
+      end
+    end
+    for (int edge_number = sample_edge - 3; edge_number <= sample_edge; edge_number++) begin
+      if (!core_running(edge_number) && !axi_running(edge_number)) begin
+        one_running = 1'b0;
+      end
+    end
+    if (both_held && axi_phase) begin
+      fail("axi_phase high while both resets are asserted");
+    end
+    if (one_running && axi_phase == phase_at[slot(sample_edge - 1)]) begin
+      fail($sformatf("axi_phase did not toggle at edge %0d (stays %0d)", sample_edge, axi_phase));
+    end
+  endtask
+
+  task automatic check_mbist(int sample_edge);
+    if (!core_running(sample_edge)) begin
+      if (mbist_done || mbist_fail != 0) begin
+        fail($sformatf("mbist_done %0d mbist_fail %b under rst_n", mbist_done, mbist_fail));
+      end
+      previous_mbist_done = mbist_done;
+      return;
+    end
+    if (mbist_done && !previous_mbist_done) begin
+      if (mbist_state != MBIST_ACTIVE) begin
+        fail("mbist_done rose without a test running");
+      end else begin
+        mbist_cycles = sample_edge - mbist_reference_edge;
+        mbist_runs++;
+        mbist_done_edge = sample_edge;
+        $display("mbist test %0d done after %0d cycles, fail bits %b", mbist_runs, mbist_cycles, mbist_fail);
+        if (mbist_cycles < MARCH_CYCLES || mbist_cycles >= MBIST_LIMIT) begin
+          fail($sformatf("MBIST took %0d cycles, expected %0d to %0d", mbist_cycles, MARCH_CYCLES, MBIST_LIMIT - 1));
+        end
+        if (mbist_fail !== expected_fail_bits) begin
+          fail($sformatf("mbist_fail %b at done, expected %b", mbist_fail, expected_fail_bits));
+        end
+        mbist_state = MBIST_DONE;
+        fill_after_mbist = 1'b1;
+      end
+    end else if (mbist_state == MBIST_ACTIVE && sample_edge >= mbist_start_high + 2 && mbist_done) begin
+      fail("mbist_done still high after a start");
+    end else if (mbist_state == MBIST_DONE && (!mbist_done || mbist_fail !== expected_fail_bits)) begin
+      fail($sformatf("mbist_done %0d mbist_fail %b did not hold after the test", mbist_done, mbist_fail));
+    end else if (mbist_state == MBIST_IDLE && (mbist_done || mbist_fail != 0)) begin
+      fail($sformatf("mbist_done %0d mbist_fail %b with no test run", mbist_done, mbist_fail));
+    end
+    previous_mbist_done = mbist_done;
+  endtask
+
+  task automatic sample_cycle();
+    int sample_edge;
+    sample_edge = edge_count;
+    core_pin_at[slot(sample_edge + 1)] = rst_n;
+    axi_pin_at[slot(sample_edge + 1)] = axi_rst_n;
+    phase_at[slot(sample_edge)] = axi_phase;
+
+    // the model follows the synchronized core reset
+    if (!core_running(sample_edge)) begin
+      core_reset_flush();
+    end
+    if (rst_n && !core_pin(sample_edge)) begin
+      fill_start_grid = sample_edge + 3;
+      if (verbose) begin
+        $display("rst_n released before edge %0d, first grid taken %0d", sample_edge + 1, fill_start_grid);
+      end
+    end
+
+    if (monitors_on) begin
+      check_phase(sample_edge);
+      check_axi_outputs(sample_edge);
+      check_candidates(sample_edge);
+      check_readout(sample_edge);
+      check_mbist(sample_edge);
+    end
+    if (sample_edge > max_edges) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_edges));
+      finish_run();
+    end
+  endtask
+
+  initial begin : sampler
+    forever begin
+      @(posedge clk);
+      #(sample_delay);
+      sample_cycle();
+    end
+  end
+
+  initial begin : clock
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      edge_count++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // scenarios
+  task automatic section(string name);
+    $display("-- %s (cycle %0d)", name, edge_count);
+  endtask
+
+  task automatic begin_stream(int index);
+    stream_case = index;
+    stream_position = 0;
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_read(address, data, response, aborted);
+    if (!aborted && (data !== expected || response !== OKAY)) begin
+      fail($sformatf("%s: read of %03h gave %0d (response %0d), expected %0d", what, address, data, response, expected));
+    end
+  endtask
+
+  task automatic wait_beats(int count, int timeout = 2000);
+    int target;
+    int start;
+    target = beats_total + count;
+    start = edge_count;
+    while (beats_total < target) begin
+      next_drive();
+      if (edge_count - start > timeout) begin
+        fail($sformatf("only %0d of %0d readout words arrived", count - (target - beats_total), count));
+        return;
+      end
+    end
+  endtask
+
+  // accepts on the next crossings, with the sector of the selected grid chosen
+  task automatic accept_sector(bit sector, outcome_t expected, output int accept_edge);
+    accept_edge = accept_edge_for_sector(edge_count + 4, sector);
+    if (accept_edge < 0) begin
+      fail("bench: no grid of the wanted sector to accept");
+      return;
+    end
+    request_accept(accept_edge, expected);
+  endtask
+
+  task automatic start_mbist_by_register();
+    accept_hold++;
+    write_register(MBIST_CONTROL_ADDRESS, 32'h1);
+    accept_hold--;
+  endtask
+
+  task automatic run_workload();
+    int latency;
+    int window;
+    real rate;
+    start_run();
+    section("workload configuration");
+    write_config_case(WORKLOAD);
+    check_config();
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    first_stream_edge = -1;
+    first_valid_list_edge = -1;
+    lists_valid = 0;
+    begin_stream(WORKLOAD);
+    wait_cycles(40);
+
+    section("sustained grids with accepts and readout");
+    accept_random = 1'b1;
+    accept_percent = 8;
+    wait_cycles(case_grids[WORKLOAD].size());
+    accept_random = 1'b0;
+    wait_cycles(30);
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+    check_config();
+
+    latency = first_valid_list_edge - first_stream_edge;
+    window = last_valid_list_edge - first_valid_list_edge + 1;
+    rate = real'(lists_valid) / real'(window);
+    $display("workload: %0d lists checked in full, %0d valid lists over %0d cycles", lists_checked, lists_valid, window);
+    $display("workload: %0d accepts issued, %0d taken, %0d readout words", accepts_issued, model_taken, beats_total);
+    $display("FIGURE grids_per_cycle %0.3f", rate);
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != LIST_LATENCY) begin
+      fail($sformatf("first list appeared %0d cycles after its grid, the specification gives %0d", latency, LIST_LATENCY));
+    end
+    if (lists_valid != window) begin
+      fail($sformatf("%0d valid lists in %0d cycles of a grid every cycle", lists_valid, window));
+    end
+    if (model_taken < 100) begin
+      fail($sformatf("only %0d accepts taken in the workload", model_taken));
+    end
+  endtask
+
+  task automatic run_datapath();
+    logic [127:0] entry;
+    start_run();
+    section("vectors against the bench's reading of the rules");
+    for (int index = 1; index < CASES; index++) begin
+      foreach (case_grids[index][position]) begin
+        entry = list_entry(case_grids[index][position], case_mask(index), case_config[index][16]);
+        if (entry !== case_lists[index][position]
+            || alignment_error(case_grids[index][position]) !== case_alignment[index][position]) begin
+          fail($sformatf("case %s grid %0d: lists.hex %h alignment %0d, the rules give %h alignment %0d", case_names[index],
+                         position, case_lists[index][position], case_alignment[index][position], entry,
+                         alignment_error(case_grids[index][position])));
+        end
+      end
+    end
+
+    for (int index = 1; index < CASES; index++) begin
+      section($sformatf("case %s, %0d grids", case_names[index], case_grids[index].size()));
+      write_config_case(index);
+      check_config();
+      wait_cycles(12);
+      foreach (case_grids[index][position]) begin
+        grid_queue.push_back(case_item(index, position));
+      end
+      while (grid_queue.size() > 0) begin
+        next_drive();
+      end
+      wait_cycles(LIST_LATENCY + 12);
+      check_register(ALIGNMENT_ADDRESS);
+    end
+    check_counters();
+    $display("datapath: %0d lists checked in full", lists_checked);
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [11:0] address;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit aborted;
+    bit read_aborted;
+    bit met;
+    int latencies [10] = '{0, 1, 23, 24, 25, 100, 499, 500, 501, 511};
+    logic [11:0] unmapped [12] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h140, 12'h144, 12'h200, 12'h504,
+                                   12'h7FC, 12'h904, 12'hFFC};
+    logic [11:0] read_only [7] = '{ID_ADDRESS, MBIST_STATUS_ADDRESS, TAKEN_ADDRESS, DROPPED_ADDRESS, DISCARDED_ADDRESS,
+                                   ALIGNMENT_ADDRESS, ID_ADDRESS};
+    logic [11:0] pair_addresses [3] = '{THRESHOLD_ADDRESS, MASK_ADDRESS + 12'h014, LATENCY_ADDRESS};
+
+    start_run();
+    section("reset values");
+    check_register(ID_ADDRESS);
+    check_config();
+    check_register(MBIST_CONTROL_ADDRESS);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_counters();
+
+    section("read-write registers");
+    for (int round = 0; round < 2; round++) begin
+      write_register(THRESHOLD_ADDRESS, $urandom);
+      for (int word = 0; word < 16; word++) begin
+        write_register(MASK_ADDRESS + 12'(4*word), $urandom);
+      end
+      check_config();
+    end
+
+    section("byte strobes");
+    for (int round = 0; round < 16; round++) begin
+      address = round % 4 == 0 ? THRESHOLD_ADDRESS : MASK_ADDRESS + 12'(4 * $urandom_range(15));
+      write_register(address, $urandom, 4'(round));
+      check_register(address);
+    end
+    write_latency(356);
+    write_register(LATENCY_ADDRESS, 32'h0000_0005, 4'b0001);
+    check_register(LATENCY_ADDRESS);
+    write_register(LATENCY_ADDRESS, 32'h0000_0000, 4'b0010);
+    check_register(LATENCY_ADDRESS);
+    write_register(LATENCY_ADDRESS, 32'h0000_0100, 4'b0010);
+    check_register(LATENCY_ADDRESS);
+    write_register(LATENCY_ADDRESS, 32'h0000_0000, 4'b1100);
+    check_register(LATENCY_ADDRESS);
+
+    section("accept latency clamped to 24..500");
+    foreach (latencies[i]) begin
+      write_latency(latencies[i]);
+    end
+    write_latency(DEFAULT_LATENCY);
+
+    section("unmapped and read-only addresses");
+    foreach (unmapped[i]) begin
+      check_register(unmapped[i]);
+      write_register(unmapped[i], $urandom);
+    end
+    foreach (read_only[i]) begin
+      write_register(read_only[i], $urandom);
+      check_register(read_only[i]);
+    end
+    check_config();
+    check_counters();
+
+    section("write and read of one register in one cycle");
+    foreach (pair_addresses[i]) begin
+      met = 1'b0;
+      for (int delay = 0; delay < 4 && !met; delay++) begin
+        old_value = expected_register(pair_addresses[i]);
+        value = pair_addresses[i] == LATENCY_ADDRESS ? 32'($urandom_range(30, 480)) : $urandom;
+        axi_write_edge = -1;
+        axi_read_edge = -2;
+        fork
+          begin
+            if (pair_addresses[i] == LATENCY_ADDRESS) begin
+              accept_hold++;
+            end
+            axi_write(pair_addresses[i], value, 4'hF, response, aborted);
+          end
+          begin
+            repeat (delay) begin
+              next_axi_drive();
+            end
+            axi_read(pair_addresses[i], data, read_response, read_aborted);
+          end
+        join
+        if (pair_addresses[i] == LATENCY_ADDRESS) begin
+          accept_hold--;
+        end
+        if (response !== OKAY || read_response !== OKAY) begin
+          fail($sformatf("write and read of %03h: responses %0d and %0d", pair_addresses[i], response, read_response));
+        end
+        if (axi_write_edge == axi_read_edge) begin
+          met = 1'b1;
+          $display("write and read of %03h accepted together at edge %0d", pair_addresses[i], axi_write_edge);
+          if (data !== old_value) begin
+            fail($sformatf("write %08h and read of %03h in one cycle: read %08h, expected the old value %08h", value,
+                           pair_addresses[i], data, old_value));
+          end
+        end
+        check_register(pair_addresses[i]);
+      end
+      if (!met) begin
+        fail($sformatf("a write and a read of %03h were never accepted in the same cycle", pair_addresses[i]));
+      end
+    end
+
+    section("address and data in different cycles");
+    value = $urandom;
+    axi_write(MASK_ADDRESS + 12'h020, value, 4'hF, response, aborted, 0, 40, 3, 0);
+    check_register(MASK_ADDRESS + 12'h020);
+    value = $urandom;
+    axi_write(MASK_ADDRESS + 12'h024, value, 4'hF, response, aborted, 0, 40, 0, 3);
+    check_register(MASK_ADDRESS + 12'h024);
+
+    section("responses held until ready");
+    axi_write(THRESHOLD_ADDRESS, $urandom, 4'hF, response, aborted, 5);
+    axi_read(MASK_ADDRESS + 12'h024, data, response, aborted, 5);
+    if (data !== expected_register(MASK_ADDRESS + 12'h024)) begin
+      fail($sformatf("delayed read of %03h gave %08h", MASK_ADDRESS + 12'h024, data));
+    end
+
+    section("one read and one write outstanding");
+    check_outstanding();
+
+    section("clk registers under rst_n");
+    next_drive();
+    rst_n = 1'b0;
+    wait_cycles(6);
+    check_register(ID_ADDRESS);
+    check_register(THRESHOLD_ADDRESS);
+    fork
+      begin
+        accept_hold++;
+        axi_write(MBIST_CONTROL_ADDRESS, 32'h1, 4'hF, response, aborted, 0, 60);
+        accept_hold--;
+        if (response !== OKAY) begin
+          fail($sformatf("MBIST_CONTROL write held over rst_n: response %0d", response));
+        end
+      end
+      begin
+        wait_cycles(40);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(10);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_register(MBIST_CONTROL_ADDRESS);
+    if (mbist_state != MBIST_ACTIVE) begin
+      fail("the MBIST start written under rst_n was lost");
+    end
+    pulse_resets(1'b1, 1'b0, 8);
+    wait_cycles(4);
+    check_register(MBIST_STATUS_ADDRESS);
+
+    section("clk registers in the first cycle after rst_n");
+    pulse_resets(1'b1, 1'b0, 10);
+    check_register(MBIST_STATUS_ADDRESS, 12);
+    pulse_resets(1'b1, 1'b0, 10);
+    write_register(MBIST_CONTROL_ADDRESS, 32'h0);
+    check_register(TAKEN_ADDRESS, 12);
+
+    section("readies under axi_rst_n");
+    response_check = 1'b0;
+    next_axi_drive();
+    master_awaddr = THRESHOLD_ADDRESS;
+    master_wdata = 32'h3F3F3F3F;
+    master_wstrb = 4'hF;
+    master_awvalid = 1'b1;
+    master_wvalid = 1'b1;
+    master_araddr = ID_ADDRESS;
+    master_arvalid = 1'b1;
+    master_bready = 1'b1;
+    master_rready = 1'b1;
+    assert_axi_reset();
+    wait_cycles(14);
+    axi_idle_write();
+    axi_idle_read();
+    master_bready = 1'b0;
+    master_rready = 1'b0;
+    axi_rst_n = 1'b1;
+    response_check = 1'b1;
+    check_register(THRESHOLD_ADDRESS, 12);
+    check_config();
+    check_register(ID_ADDRESS);
+  endtask
+
+  task automatic check_outstanding();
+    int cycles;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit second_accepted;
+
+    // a second read while the first response waits for RREADY
+    response_check = 1'b0;
+    expected = expected_register(MASK_ADDRESS + 12'h004);
+    next_axi_drive();
+    master_araddr = MASK_ADDRESS + 12'h004;
+    master_arvalid = 1'b1;
+    master_rready = 1'b0;
+    cycles = 0;
+    to_sample_point();
+    while (!s_axi_arready) begin
+      cycles++;
+      if (cycles > 40) begin
+        fail("read not accepted");
+        return;
+      end
+      next_axi_drive();
+      to_sample_point();
+    end
+    next_axi_drive();
+    master_araddr = ID_ADDRESS;
+    for (int i = 0; i < 6; i++) begin
+      to_sample_point();
+      if (!s_axi_rvalid) begin
+        fail("RVALID not held while RREADY is low");
+      end
+      if (s_axi_arready) begin
+        fail("a second read was accepted while the first response waited");
+      end
+      next_axi_drive();
+    end
+    master_rready = 1'b1;
+    to_sample_point();
+    if (!s_axi_rvalid || s_axi_rdata !== expected) begin
+      fail($sformatf("held read response %0d %08h, expected %08h", s_axi_rvalid, s_axi_rdata, expected));
+    end
+    second_accepted = s_axi_arready;
+    cycles = 0;
+    while (!second_accepted) begin
+      next_axi_drive();
+      to_sample_point();
+      second_accepted = s_axi_arready;
+      cycles++;
+      if (cycles > 40) begin
+        fail("second read not accepted after the first completed");
+        return;
+      end
+    end
+    next_axi_drive();
+    axi_idle_read();
+    to_sample_point();
+    if (!s_axi_rvalid || s_axi_rdata !== ID_VALUE) begin
+      fail($sformatf("second read response %0d %08h, expected %08h", s_axi_rvalid, s_axi_rdata, ID_VALUE));
+    end
+    next_axi_drive();
+    master_rready = 1'b0;
+
+    // a second write while the first response waits for BREADY
+    value = $urandom;
+    next_axi_drive();
+    master_awaddr = MASK_ADDRESS + 12'h008;
+    master_wdata = value;
+    master_wstrb = 4'hF;
+    master_awvalid = 1'b1;
+    master_wvalid = 1'b1;
+    master_bready = 1'b0;
+    cycles = 0;
+    to_sample_point();
+    while (!(s_axi_awready && s_axi_wready)) begin
+      cycles++;
+      if (cycles > 40) begin
+        fail("write not accepted");
+        return;
+      end
+      next_axi_drive();
+      to_sample_point();
+    end
+    register_written(MASK_ADDRESS + 12'h008, value, 4'hF, edge_count + 1);
+    value = $urandom;
+    next_axi_drive();
+    master_awaddr = MASK_ADDRESS + 12'h00C;
+    master_wdata = value;
+    for (int i = 0; i < 6; i++) begin
+      to_sample_point();
+      if (!s_axi_bvalid) begin
+        fail("BVALID not held while BREADY is low");
+      end
+      if (s_axi_awready || s_axi_wready) begin
+        fail("a second write was accepted while the first response waited");
+      end
+      next_axi_drive();
+    end
+    master_bready = 1'b1;
+    to_sample_point();
+    if (!s_axi_bvalid || s_axi_bresp !== OKAY) begin
+      fail($sformatf("held write response %0d %0d", s_axi_bvalid, s_axi_bresp));
+    end
+    second_accepted = s_axi_awready && s_axi_wready;
+    cycles = 0;
+    while (!second_accepted) begin
+      next_axi_drive();
+      to_sample_point();
+      second_accepted = s_axi_awready && s_axi_wready;
+      cycles++;
+      if (cycles > 40) begin
+        fail("second write not accepted after the first completed");
+        return;
+      end
+    end
+    register_written(MASK_ADDRESS + 12'h00C, value, 4'hF, edge_count + 1);
+    next_axi_drive();
+    axi_idle_write();
+    to_sample_point();
+    if (!s_axi_bvalid) begin
+      fail("no response to the second write");
+    end
+    next_axi_drive();
+    master_bready = 1'b0;
+    response_check = 1'b1;
+    check_register(MASK_ADDRESS + 12'h008);
+    check_register(MASK_ADDRESS + 12'h00C);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] taken_earlier;
+    logic [1:0] response;
+    bit aborted;
+    int release_edge;
+    int accept_edge;
+
+    start_run();
+    write_config_case(WORKLOAD);
+    begin_stream(WORKLOAD);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    accept_random = 1'b1;
+    accept_percent = 6;
+    wait_cycles(600);
+
+    section("rst_n alone in mid-traffic");
+    for (int round = 0; round < 2; round++) begin
+      fork
+        begin
+          pulse_resets(1'b1, 1'b0, round == 0 ? 8 : 13);
+          release_edge = core_release_edge;
+          request_accept(release_edge + 1, IGNORED);
+          request_accept(release_edge + 2, DROPPED);
+          request_accept(release_edge + 40, DROPPED);
+          request_accept(release_edge + config_latency, DROPPED);
+          check_register(TAKEN_ADDRESS, 12);
+        end
+        if (round == 1) begin
+          check_register(THRESHOLD_ADDRESS);
+        end
+      join
+      wait_until_edge(release_edge + config_latency + 2);
+      wait_cycles(300);
+      check_config();
+      check_counters();
+    end
+
+    section("axi_rst_n alone in mid-traffic");
+    pulse_resets(1'b0, 1'b1, 8);
+    check_register(THRESHOLD_ADDRESS, 12);
+    check_config();
+    wait_cycles(300);
+    check_counters();
+    write_config_case(WORKLOAD);
+    wait_cycles(100);
+
+    section("both resets at their minimum length from random states");
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = round % 2 == 0 ? READY_RANDOM : READY_LOW;
+      wait_cycles($urandom_range(40, 160));
+      if (round == 2) begin
+        accept_random = 1'b0;
+        ready_mode = READY_RANDOM;
+        wait_readout_idle();
+        start_mbist_by_register();
+        wait_cycles($urandom_range(20, 200));
+      end
+      accept_random = 1'b1;
+      fork
+        pulse_resets(1'b1, 1'b1, 8);
+      join
+      check_register(MBIST_STATUS_ADDRESS, 12);
+      check_config();
+      check_counters();
+      ready_mode = READY_RANDOM;
+      write_config_case(WORKLOAD);
+      wait_cycles(200);
+    end
+
+    section("overlapping resets");
+    for (int round = 0; round < 2; round++) begin
+      next_drive();
+      if (round == 0) begin
+        rst_n = 1'b0;
+      end else begin
+        assert_axi_reset();
+      end
+      wait_cycles(4);
+      if (round == 0) begin
+        assert_axi_reset();
+      end else begin
+        rst_n = 1'b0;
+      end
+      wait_cycles(8);
+      if (round == 0) begin
+        rst_n = 1'b1;
+      end else begin
+        axi_rst_n = 1'b1;
+      end
+      wait_cycles(4);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      check_register(MBIST_STATUS_ADDRESS, 12);
+      check_config();
+      check_counters();
+      write_config_case(WORKLOAD);
+      wait_cycles(150);
+    end
+
+    section("axi_rst_n in each cycle of a transfer");
+    accept_random = 1'b0;
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        axi_write(MASK_ADDRESS + 12'h00C, $urandom, 4'hF, response, aborted, 2);
+        begin
+          wait_cycles(offset);
+          pulse_resets(1'b0, 1'b1, 8);
+        end
+      join
+      check_register(MASK_ADDRESS + 12'h00C, 12);
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        axi_read(TAKEN_ADDRESS, data, response, aborted, 2);
+        begin
+          wait_cycles(offset);
+          pulse_resets(1'b0, 1'b1, 8);
+        end
+      join
+      if (!aborted && (data !== 32'(model_taken) || response !== OKAY)) begin
+        fail($sformatf("read of ACCEPTS_TAKEN around axi_rst_n: %0d response %0d, expected %0d", data, response,
+                       model_taken));
+      end
+      check_register(TAKEN_ADDRESS, 12);
+    end
+    write_config_case(WORKLOAD);
+
+    section("rst_n in each cycle of a transfer");
+    for (int offset = 0; offset < 10; offset++) begin
+      taken_earlier = 32'(model_taken);
+      fork
+        axi_read(TAKEN_ADDRESS, data, response, aborted, 2, 60);
+        begin
+          wait_cycles(offset);
+          pulse_resets(1'b1, 1'b0, 8);
+          release_edge = core_release_edge;
+        end
+      join
+      if (response !== OKAY || (data !== taken_earlier && data !== 32'h0)) begin
+        fail($sformatf("read of ACCEPTS_TAKEN around rst_n: %0d response %0d, expected %0d or 0", data, response,
+                       taken_earlier));
+      end
+      if (axi_read_edge > release_edge && data !== 32'h0) begin
+        fail($sformatf("read of ACCEPTS_TAKEN accepted after rst_n gave %0d", data));
+      end
+      accept_random = 1'b1;
+      wait_cycles(150);
+      accept_random = 1'b0;
+      wait_cycles(12);
+    end
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          accept_hold++;
+          axi_write(MBIST_CONTROL_ADDRESS, 32'h1, 4'hF, response, aborted, 2, 60);
+          accept_hold--;
+        end
+        begin
+          wait_cycles(offset);
+          pulse_resets(1'b1, 1'b0, 8);
+        end
+      join
+      wait_cycles(10);
+      check_register(MBIST_STATUS_ADDRESS);
+      if (mbist_state == MBIST_ACTIVE) begin
+        pulse_resets(1'b1, 1'b0, 8);
+        check_register(MBIST_STATUS_ADDRESS, 12);
+      end
+    end
+
+    section("rst_n during MBIST");
+    wait_readout_idle();
+    start_mbist_by_register();
+    wait_cycles(1500);
+    pulse_resets(1'b1, 1'b0, 8);
+    check_register(MBIST_STATUS_ADDRESS, 12);
+    wait_cycles(config_latency + 20);
+    accept_sector(1'b0, TAKEN, accept_edge);
+    accept_random = 1'b1;
+    wait_cycles(400);
+    accept_random = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+  endtask
+
+  task automatic run_phase();
+    string names [3] = '{"rst_n", "axi_rst_n", "both resets"};
+    start_run();
+    begin_stream(WORKLOAD);
+    write_config_case(WORKLOAD);
+    for (int which = 0; which < 3; which++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        section($sformatf("%s released with axi_phase %0d", names[which], phase));
+        next_drive();
+        if (which != 1) begin
+          rst_n = 1'b0;
+        end
+        if (which != 0) begin
+          assert_axi_reset();
+        end
+        wait_cycles(12);
+        if (which == 0) begin
+          check_register(THRESHOLD_ADDRESS);
+        end
+        do begin
+          next_drive();
+        end while (which == 2 ? edge_count % 2 != phase : axi_phase != phase);
+        rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+        write_register(THRESHOLD_ADDRESS, $urandom);
+        check_register(THRESHOLD_ADDRESS);
+        check_register(MBIST_STATUS_ADDRESS);
+        check_register(ID_ADDRESS);
+        check_config();
+        wait_cycles(30);
+      end
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      section($sformatf("rst_n released first, axi_rst_n later with axi_phase %0d", phase));
+      next_drive();
+      rst_n = 1'b0;
+      assert_axi_reset();
+      wait_cycles(10);
+      rst_n = 1'b1;
+      wait_cycles(9);
+      do begin
+        next_drive();
+      end while (axi_phase != phase);
+      axi_rst_n = 1'b1;
+      write_register(THRESHOLD_ADDRESS, $urandom);
+      check_register(THRESHOLD_ADDRESS);
+      check_register(MBIST_STATUS_ADDRESS);
+      wait_cycles(30);
+    end
+
+    section("long resets of one domain");
+    next_drive();
+    rst_n = 1'b0;
+    wait_cycles(60);
+    check_register(ID_ADDRESS);
+    rst_n = 1'b1;
+    wait_cycles(10);
+    assert_axi_reset();
+    wait_cycles(60);
+    axi_rst_n = 1'b1;
+    check_config();
+    check_counters();
+  endtask
+
+  task automatic run_accepts();
+    int release_edge;
+    int accept_edge;
+    int taken_before;
+    int dropped_before;
+    int issued_before;
+    int issued;
+    int latencies [5] = '{24, 500, 10, 511, 77};
+
+    section("accepts in the first cycles after the power-up reset");
+    start_run(1'b0);
+    release_edge = core_release_edge;
+    begin_stream(WORKLOAD);
+    request_accept(release_edge + 1, IGNORED);
+    request_accept(release_edge + 2, DROPPED);
+    request_accept(release_edge + 5, DROPPED);
+    request_accept(release_edge + 17, DROPPED);
+    request_accept(release_edge + 60, DROPPED);
+    request_accept(release_edge + config_latency - 1, DROPPED);
+    request_accept(release_edge + config_latency, DROPPED);
+    wait_cycles(2);
+    write_config_case(WORKLOAD);
+    wait_until_edge(release_edge + config_latency + 2);
+    check_counters();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    accept_random = 1'b1;
+    wait_cycles(300);
+
+    section("accepts in the first cycles after rst_n in mid-traffic");
+    pulse_resets(1'b1, 1'b0, 8);
+    release_edge = core_release_edge;
+    request_accept(release_edge + 1, IGNORED);
+    request_accept(release_edge + 2, DROPPED);
+    request_accept(release_edge + 3, DROPPED);
+    request_accept(release_edge + 10, DROPPED);
+    request_accept(release_edge + 50, DROPPED);
+    request_accept(release_edge + config_latency - 1, DROPPED);
+    request_accept(release_edge + config_latency, DROPPED);
+    request_accept(release_edge + config_latency + 1, ANY);
+    request_accept(release_edge + config_latency + 2, ANY);
+    request_accept(release_edge + config_latency + 3, ANY);
+    accept_random = 1'b0;
+    wait_until_edge(release_edge + config_latency + 4);
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+
+    section("accepts on either sector of a crossing and on both");
+    accept_crossing_patterns();
+
+    section("accept latency at its limits and clamped");
+    foreach (latencies[i]) begin
+      write_latency(latencies[i]);
+      wait_cycles(30);
+      accept_crossing_patterns();
+    end
+    write_latency(DEFAULT_LATENCY);
+    wait_cycles(30);
+
+    section("FIFO filled with ro_ready low, an accept on every crossing");
+    wait_readout_idle();
+    ready_mode = READY_LOW;
+    wait_cycles(10);
+    taken_before = model_taken;
+    dropped_before = model_dropped;
+    issued_before = accepts_issued;
+    maybe_mode = 1'b1;
+    maybe_taken = 0;
+    maybe_dropped = 0;
+    accept_every_crossing = 1'b1;
+    wait_cycles(400);
+    accept_every_crossing = 1'b0;
+    wait_cycles(60);
+    issued = accepts_issued - issued_before;
+    read_expect(TAKEN_ADDRESS, 32'(saturate(taken_before + 65)), "ACCEPTS_TAKEN with the FIFO full");
+    read_expect(DROPPED_ADDRESS, 32'(saturate(dropped_before + issued - 65)), "ACCEPTS_DROPPED with the FIFO full");
+    if (!ro_valid) begin
+      fail("ro_valid low with 65 crossings waiting");
+    end
+
+    section("three crossings drained, accepts go on");
+    ready_budget = 12;
+    ready_mode = READY_BUDGET;
+    accept_every_crossing = 1'b1;
+    wait_cycles(120);
+    accept_every_crossing = 1'b0;
+    wait_cycles(60);
+    issued = accepts_issued - issued_before;
+    read_expect(TAKEN_ADDRESS, 32'(saturate(taken_before + 68)), "ACCEPTS_TAKEN after three crossings left");
+    read_expect(DROPPED_ADDRESS, 32'(saturate(dropped_before + issued - 68)), "ACCEPTS_DROPPED after three crossings left");
+
+    section("FIFO drained at one word a cycle");
+    beat_first_edge = -1;
+    ready_mode = READY_HIGH;
+    wait_beats(260);
+    if (beat_last_edge - beat_first_edge != 259) begin
+      fail($sformatf("260 words from a full FIFO took %0d cycles", beat_last_edge - beat_first_edge + 1));
+    end
+    wait_cycles(20);
+    if (ro_valid) begin
+      fail("more words than 68 crossings");
+    end
+    if (maybe_taken != 68) begin
+      fail($sformatf("%0d crossings read out, 68 taken", maybe_taken));
+    end
+    maybe_dropped += readout_expected.size();
+    readout_expected = {};
+    readout_word_index = 0;
+    maybe_mode = 1'b0;
+    model_taken = saturate(taken_before + maybe_taken);
+    model_dropped = saturate(dropped_before + issued - maybe_taken);
+    check_counters();
+
+    section("traffic after the FIFO was full");
+    ready_mode = READY_RANDOM;
+    accept_random = 1'b1;
+    wait_cycles(300);
+    accept_random = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+  endtask
+
+  task automatic accept_crossing_patterns();
+    int accept_edge;
+    ready_mode = READY_HIGH;
+    accept_sector(1'b0, TAKEN, accept_edge);
+    wait_until_edge(accept_edge + 30);
+    accept_sector(1'b1, TAKEN, accept_edge);
+    wait_until_edge(accept_edge + 30);
+    accept_sector(1'b0, TAKEN, accept_edge);
+    request_accept(accept_edge + 1, MERGED);
+    wait_until_edge(accept_edge + 30);
+    accept_sector(1'b1, TAKEN, accept_edge);
+    request_accept(accept_edge + 1, TAKEN);
+    wait_until_edge(accept_edge + 30);
+    accept_sector(1'b0, TAKEN, accept_edge);
+    request_accept(accept_edge + 1, MERGED);
+    request_accept(accept_edge + 2, TAKEN);
+    request_accept(accept_edge + 3, MERGED);
+    wait_until_edge(accept_edge + 30);
+    wait_readout_idle();
+    check_counters();
+  endtask
+
+  task automatic run_mbist();
+    int accept_edge;
+    int pin_edge;
+    start_run();
+    write_config_case(WORKLOAD);
+    begin_stream(WORKLOAD);
+    ready_mode = READY_HIGH;
+    accept_random = 1'b1;
+    wait_cycles(500);
+    accept_random = 1'b0;
+    wait_readout_idle();
+    wait_cycles(30);
+
+    section("MBIST started by register");
+    start_mbist_by_register();
+    wait_cycles(20);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_register(MBIST_CONTROL_ADDRESS);
+    accept_random = 1'b1;
+    accept_percent = 3;
+    wait_cycles(1000);
+    section("a start during the test is ignored");
+    write_register(MBIST_CONTROL_ADDRESS, 32'h1);
+    accept_random = 1'b0;
+    wait_mbist_done();
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+
+    section("accepts after the test");
+    request_accept(edge_count + 4, DROPPED);
+    request_accept(edge_count + 40, DROPPED);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_register(MBIST_CONTROL_ADDRESS);
+    accept_edge = accept_edge_for_sector(mbist_done_edge + config_latency + 8, 1'b0);
+    request_accept(accept_edge, TAKEN);
+    wait_until_edge(accept_edge + 40);
+    wait_readout_idle();
+    check_counters();
+    accept_random = 1'b1;
+    accept_percent = 8;
+    wait_cycles(400);
+    accept_random = 1'b0;
+    wait_readout_idle();
+    check_counters();
+
+    section("writes that start no test");
+    write_register(MBIST_CONTROL_ADDRESS, 32'h0);
+    write_register(MBIST_CONTROL_ADDRESS, 32'h1, 4'b1110);
+    wait_cycles(20);
+    check_register(MBIST_STATUS_ADDRESS);
+
+    section("MBIST started by pin and register in one cycle");
+    accept_hold++;
+    fork
+      write_register(MBIST_CONTROL_ADDRESS, 32'h1);
+      begin
+        next_axi_drive();
+        mbist_start = 1'b1;
+        pin_edge = edge_count + 1;
+      end
+    join
+    mbist_start_low = pin_edge < mbist_start_low ? pin_edge : mbist_start_low;
+    mbist_start_high = pin_edge + 4 > mbist_start_high ? pin_edge + 4 : mbist_start_high;
+    mbist_reference_edge = pin_edge < mbist_reference_edge ? pin_edge : mbist_reference_edge;
+    accept_hold--;
+    wait_cycles(40);
+    mbist_start = 1'b0;
+    check_register(MBIST_STATUS_ADDRESS);
+    wait_mbist_done();
+
+    section("MBIST started by pin");
+    wait_cycles(50);
+    accept_hold++;
+    next_drive();
+    mbist_start = 1'b1;
+    pin_edge = edge_count + 1;
+    mbist_started(pin_edge, pin_edge + 4, pin_edge);
+    wait_cycles(8);
+    accept_hold--;
+    wait_cycles(30);
+    mbist_start = 1'b0;
+    check_register(MBIST_STATUS_ADDRESS);
+    accept_random = 1'b1;
+    wait_mbist_done();
+    accept_random = 1'b0;
+    wait_readout_idle();
+    check_counters();
+
+    section("a start pin edge under rst_n is ignored");
+    next_drive();
+    rst_n = 1'b0;
+    wait_cycles(3);
+    mbist_start = 1'b1;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    core_release_edge = edge_count + 1;
+    wait_cycles(60);
+    check_register(MBIST_STATUS_ADDRESS);
+    mbist_start = 1'b0;
+    wait_cycles(10);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_counters();
+  endtask
+
+  task automatic run_mbist_fault();
+    start_run();
+    if (expected_fail_bits == 0) begin
+      fail("the mbist_fault test needs +ram_fault=INSTANCE");
+    end
+    write_config_case(WORKLOAD);
+    begin_stream(WORKLOAD);
+    wait_cycles(40);
+    for (int round = 0; round < 2; round++) begin
+      section($sformatf("MBIST with a planted fault, test %0d", round + 1));
+      start_mbist_by_register();
+      wait_cycles(20);
+      check_register(MBIST_STATUS_ADDRESS);
+      wait_mbist_done();
+      check_register(MBIST_STATUS_ADDRESS);
+    end
+    section("fail bits cleared by rst_n");
+    pulse_resets(1'b1, 1'b0, 8);
+    check_register(MBIST_STATUS_ADDRESS, 12);
+  endtask
+
+  // stall the receiver after some words, queue more crossings, then start MBIST
+  task automatic stalled_mbist(int words_before, int resume_after);
+    int accept_edge;
+    ready_budget = words_before;
+    ready_mode = READY_BUDGET;
+    accept_sector(1'b0, TAKEN, accept_edge);
+    wait_until_edge(accept_edge + 10);
+    accept_sector(1'b0, TAKEN, accept_edge);
+    wait_beats(words_before);
+    for (int i = 0; i < 3; i++) begin
+      wait_until_edge(accept_edge + 10);
+      accept_sector(1'b1, TAKEN, accept_edge);
+    end
+    wait_until_edge(accept_edge + 40);
+    start_mbist_by_register();
+    accept_random = 1'b1;
+    accept_percent = 3;
+    if (resume_after >= 0) begin
+      wait_cycles(resume_after);
+      ready_mode = READY_HIGH;
+    end
+    wait_mbist_done();
+    accept_random = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    wait_cycles(20);
+    check_counters();
+    wait_cycles(config_latency + 20);
+  endtask
+
+  task automatic run_readout();
+    start_run();
+    write_config_case(WORKLOAD);
+    begin_stream(WORKLOAD);
+    ready_mode = READY_HIGH;
+    wait_cycles(150);
+    section("MBIST start in mid-crossing with the receiver stalled to the end");
+    stalled_mbist(6, -1);
+    section("MBIST start in mid-crossing, the receiver returns during the test");
+    stalled_mbist(5, 300);
+    section("MBIST start between crossings with the receiver stalled");
+    stalled_mbist(4, 100);
+    section("accepts after the tests");
+    ready_mode = READY_RANDOM;
+    accept_random = 1'b1;
+    accept_percent = 8;
+    wait_cycles(300);
+    accept_random = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+  endtask
+
+  task automatic run_protocol();
+    int latency;
+    start_run();
+    write_config_case(WORKLOAD);
+    latency = $urandom_range(24, 500);
+    write_latency(latency);
+    idle_percent = 10;
+    begin_stream(WORKLOAD);
+    wait_cycles(latency + 20);
+    section($sformatf("random receiver, accept latency %0d", latency));
+    accept_random = 1'b1;
+    accept_percent = 12;
+    for (int block = 0; block < 40; block++) begin
+      case ($urandom_range(3))
+        0: ready_mode = READY_HIGH;
+        1: ready_mode = READY_LOW;
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = $urandom_range(20, 90);
+        end
+      endcase
+      wait_cycles($urandom_range(20, 150));
+    end
+    accept_random = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    check_counters();
+    $display("protocol: %0d accepts issued, %0d taken, %0d readout words", accepts_issued, model_taken, beats_total);
+  endtask
+
+  initial begin : main
+    int seed;
+    string fault_name;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      drive_delay = period_ns * 0.08;
+      sample_delay = period_ns * 0.75;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if ($value$plusargs("ram_fault=%s", fault_name)) begin
+      for (int j = 0; j < 4; j++) begin
+        if (fault_name == $sformatf("u_latency_ram%0d", j)) begin
+          expected_fail_bits[j] = 1'b1;
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (fault_name == $sformatf("u_readout_ram%0d", j)) begin
+          expected_fail_bits[4+j] = 1'b1;
+        end
+      end
+      if (expected_fail_bits == 0) begin
+        fail($sformatf("+ram_fault=%s names no macro", fault_name));
+      end
+    end
+    foreach (grid_edge[i]) begin
+      grid_edge[i] = -1;
+      core_pin_at[i] = 1'b0;
+      axi_pin_at[i] = 1'b0;
+      phase_at[i] = 1'b0;
+    end
+    for (int index = 0; index < CASES; index++) begin
+      load_case(index);
+    end
+    if (errors > 0) begin
+      fail("test vectors missing");
+    end
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "datapath": run_datapath();
+      "axi": run_axi();
+      "resets": run_resets();
+      "phase": run_phase();
+      "accepts": run_accepts();
+      "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
+      "readout": run_readout();
+      "protocol": run_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
