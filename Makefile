@@ -1,0 +1,102 @@
+LEVELS = jet_finder jet_trigger
+STAGES = synth floorplan place cts route finish
+LEVEL ?= jet_finder
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# Yosys's abc stalls on a dumb terminal with a long temporary path.
+export TMPDIR = /tmp
+ifeq ($(filter-out dumb,$(TERM)),)
+export TERM = xterm
+endif
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+targets = $(STAGES) abstract timing image clean
+.PHONY: $(targets) prepare-views $(foreach level,$(LEVELS),$(addsuffix -$(level),$(targets)))
+
+build = $(CURDIR)/build/$(LEVEL)
+results = $(build)/results/sky130hd/$(LEVEL)/base
+stamps = $(build)/stamps
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(build) NUM_CORES=$(NUM_CORES)
+
+# stage inputs
+config = flow/$(LEVEL)/config.mk
+rtl_jet_finder = rtl/jet_pkg.sv rtl/jet_compare_swap.sv $(wildcard rtl/jet_finder*.sv)
+rtl_jet_trigger = $(wildcard rtl/*.sv)
+views_jet_trigger = flow/prepare_views.sh $(addprefix build/views/jet_finder/jet_finder,.lef _slow.lib _typical.lib _fast.lib)
+synth_inputs = $(config) $(rtl_$(LEVEL)) $(views_$(LEVEL)) $(wildcard constraints/$(LEVEL)*.sdc)
+floorplan_inputs = $(config) flow/scan_swap.tcl $(wildcard $(addprefix flow/$(LEVEL)/,outline.tcl macros.tcl pdn.tcl))
+place_inputs = $(config) flow/scan_stitch.tcl flow/padding.tcl $(wildcard flow/$(LEVEL)/pins.tcl)
+cts_inputs = $(config) flow/post_cts.tcl flow/padding.tcl $(wildcard constraints/$(LEVEL)*.sdc flow/$(LEVEL)/clock_tree.tcl)
+route_inputs = $(config) $(wildcard flow/$(LEVEL)/global_route.tcl)
+finish_inputs = $(config)
+
+# A stage runs again when the content of its inputs or of the stage before it changes. Its stamp holds that hash.
+# $(1) stage, $(2) command, $(3) file it leaves, $(4) stage before
+define stage_recipe
+	@mkdir -p $(stamps)
+	@hash=$$(cat $(if $(4),$(stamps)/$(4)) $($(1)_inputs) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(stamps)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $(stamps)/$(1); \
+	  $(2) && echo $$hash > $(stamps)/$(1); \
+	fi
+endef
+
+# The top needs the SRAM views and the partition's abstract.
+synth: $(if $(filter jet_trigger,$(LEVEL)),prepare-views abstract-jet_finder)
+	$(call stage_recipe,synth,$(orfs) do-yosys-canonicalize do-yosys do-1_synth,$(results)/1_synth.odb,)
+
+floorplan: synth
+	$(call stage_recipe,floorplan,$(orfs) do-floorplan,$(results)/2_floorplan.odb,synth)
+
+place: floorplan
+	$(call stage_recipe,place,$(orfs) do-place,$(results)/3_place.odb,floorplan)
+
+cts: place
+	$(call stage_recipe,cts,$(orfs) do-cts,$(results)/4_cts.odb,place)
+
+route: cts
+	$(call stage_recipe,route,$(orfs) do-route,$(results)/5_route.odb,cts)
+
+finish: route
+	$(call stage_recipe,finish,$(orfs) do-finish,$(results)/6_final.odb,route)
+
+# run-time copies of the SRAM views
+prepare-views:
+	flow/prepare_views.sh $(CURDIR)/build/views
+
+# Partition views: a LEF and one Liberty per corner, each corner in a session of its own. ABSTRACT_STAGE=4_cts lets
+# the top start before the partition is routed.
+ABSTRACT_STAGE ?= 6_final
+views = $(CURDIR)/build/views/$(LEVEL)
+abstract_inputs = flow/write_abstract.tcl $(wildcard constraints/$(LEVEL)*.sdc)
+abstract_command = for corner in slow typical fast; do \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_DIR=$(views) || exit 1; \
+	done
+abstract: $(if $(filter 6_final,$(ABSTRACT_STAGE)),finish,cts)
+	$(call stage_recipe,abstract,$(abstract_command),$(views)/$(LEVEL).lef,$(if $(filter 6_final,$(ABSTRACT_STAGE)),finish,cts))
+
+# timing report: make timing LEVEL=jet_finder REPORT_STAGE=3_place CORNER=slow MODE=func
+REPORT_STAGE ?= 3_place
+CORNER ?= slow
+MODE ?= func
+timing:
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$(CORNER)_$(MODE) \
+	  CORNERS=$(CORNER) REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$(MODE)
+
+# pictures and a trial global route: make image LEVEL=jet_finder REPORT_STAGE=3_place
+image:
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl RUN_LOG_NAME_STEM=image_$(REPORT_STAGE) CORNERS=slow \
+	  REPORT_STAGE=$(REPORT_STAGE) LAYOUT_PICTURES=$(CURDIR)/flow/layout_pictures.tcl
+
+clean:
+	rm -rf $(build)
+
+# per level: make place-jet_finder
+$(foreach level,$(LEVELS),$(foreach target,$(targets),$(eval $(target)-$(level): ; @$$(MAKE) --no-print-directory $(target) LEVEL=$(level))))

@@ -1,0 +1,132 @@
+# The flow itself runs with scan_en free, so that repair sees functional and shift paths together at the functional
+# period. Sign-off names the mode.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set functional [expr {$mode ne "shift"}]
+set divider {u_clock_root.u_divider_gate.u_gate}
+
+# clocks
+if {$functional} {
+  create_clock -name clk -period 12.475 [get_ports clk]
+
+  # The gate passes every other rising edge of clk, and each pulse keeps the width of a clk pulse. OpenSTA does not
+  # finish a timing update with the gate's own clock pin as the source, so the source is the port.
+  create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins $divider/GCLK]
+} else {
+  create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+}
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their own delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# test modes
+set collar_select [get_pins {u_control.u_mbist.select$*/Q}]
+if {$functional} {
+  # the clock mux passes clk and the divider gate obeys its enable
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode in {func mbist}} {
+  # capture: every scan flop takes its data input
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "func"} {
+  # The collars pass the function's ports to the macros. Timing the MBIST inputs here as well would hold them to the
+  # functional macro margin, which the specification sets for the function only.
+  set_case_analysis 0 $collar_select
+}
+if {$mode eq "mbist"} {
+  # the collars pass the MBIST controller's ports to the macros
+  set_case_analysis 1 $collar_select
+}
+if {$mode eq "shift"} {
+  # shift: the clock mux passes scan_clk, every clock gate is held open and every scan flop takes its scan input
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+
+  # Both resets are held released while the chains shift, and in test mode they bypass their synchronizers.
+  set_case_analysis 1 [get_ports rst_n]
+  set_case_analysis 1 [get_ports axi_rst_n]
+}
+
+# The SRAM input tables end at 0.04 ns, which no driver meets at the slow corner. The flow's copy of their Liberty
+# drops that pin limit, and this one holds every pin instead.
+set_max_transition 0.6 [current_design]
+
+# ports
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+if {$functional} {
+  set core [at_mean_arrival clk]
+  set axi [at_mean_arrival axi_clk]
+} else {
+  set core [at_mean_arrival scan_clk]
+  set axi $core
+}
+
+# lanes
+set_input_delay {*}$core -max 5.6 [get_ports {lane_*}]
+set_input_delay {*}$core -min 0.0 [get_ports {lane_*}]
+
+# candidates
+set_output_delay {*}$core -max 6.2 [get_ports {cand_*}]
+set_output_delay {*}$core -min 0.0 [get_ports {cand_*}]
+
+# accept and readout
+set_input_delay {*}$core -max 6.8 [get_ports trig_accept]
+set_input_delay {*}$core -min 0.0 [get_ports trig_accept]
+set_input_delay {*}$core -max 5.0 [get_ports ro_ready]
+set_input_delay {*}$core -min 0.0 [get_ports ro_ready]
+set_output_delay {*}$core -max 5.0 [get_ports {ro_data[*] ro_valid ro_last}]
+set_output_delay {*}$core -min 0.0 [get_ports {ro_data[*] ro_valid ro_last}]
+
+# axi4-lite, against axi_clk, and the phase that the master needs to find its edges
+set_input_delay {*}$axi -max 12.5 [get_ports {s_axi_*} -filter "direction == input"]
+set_input_delay {*}$axi -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_output_delay {*}$axi -max 12.5 [get_ports {s_axi_*} -filter "direction == output"]
+set_output_delay {*}$axi -min 0.0 [get_ports {s_axi_*} -filter "direction == output"]
+set_output_delay {*}$core -max 6.2 [get_ports axi_phase]
+set_output_delay {*}$core -min 0.0 [get_ports axi_phase]
+
+# mbist status
+set_output_delay {*}$core -max 5.0 [get_ports {mbist_done mbist_fail[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {mbist_done mbist_fail[*]}]
+
+# scan
+if {$functional} {
+  set scan_budget 5.0
+} else {
+  set scan_budget 10.0
+}
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 6.0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# The resets and mbist_start are asynchronous and each enters a synchronizer. The bound keeps the wire from the pin
+# to its first stage short, and hold has no meaning there.
+if {$functional} {
+  set asynchronous [get_ports {rst_n axi_rst_n mbist_start}]
+} else {
+  set asynchronous [get_ports mbist_start]
+}
+set_max_delay -ignore_clock_latency 6.0 -from $asynchronous
+set_false_path -hold -from $asynchronous

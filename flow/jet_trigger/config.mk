@@ -1,0 +1,65 @@
+export DESIGN_NAME = jet_trigger
+export PLATFORM = sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_FLOW = $(PROJECT_ROOT)/flow/jet_trigger
+SHARED_FLOW = $(PROJECT_ROOT)/flow
+export PDK_ROOT ?= /opt/pdk
+CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS = $(PROJECT_ROOT)/build/views/sram
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/views/jet_finder
+PARTITION_RESULTS = $(PROJECT_ROOT)/build/jet_finder/results/sky130hd/jet_finder/base
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# macros: the partition's abstract and run-time copies of the SRAM views
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef) $(PARTITION_VIEWS)/jet_finder.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_typical.lib) $(PARTITION_VIEWS)/jet_finder_typical.lib
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds) $(PARTITION_RESULTS)/6_final.gds
+
+# corners, each with the macros' views
+macro_libs = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_$(1).lib) $(PARTITION_VIEWS)/jet_finder_$(1).lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call macro_libs,slow)
+export FAST_LIB_FILES = $(CELL_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call macro_libs,fast)
+export TYPICAL_LIB_FILES = $(CELL_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib $(call macro_libs,typical)
+
+# synthesis: the partition is the cell of its abstract, so its own RTL stays out
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/jet_finder%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/jet_trigger.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12475
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan: the plan's die, with the partition column, the SRAM column and their channels placed by script
+export DIE_AREA = 0 0 1900 2900
+export CORE_AREA = 4.6 5.44 1895.4 2894.56
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_FLOW)/pins.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY = 0.50
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_DETAIL_PLACE_TCL = $(SHARED_FLOW)/padding.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(SHARED_FLOW)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# The clock mux ahead of the reference pins makes report_checks -from run without end.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/global_route.tcl

@@ -1,0 +1,95 @@
+# macro placement
+set block [ord::get_db_block]
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc place_at {inst x y} {
+  $inst setOrient R0
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus LOCKED
+}
+
+proc blockage {x1 y1 x2 y2 soft} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+
+# a ring of hard blockage around a macro
+proc keepout {inst margin} {
+  set box [$inst getBBox]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set y2 [ord::dbu_to_microns [$box yMax]]
+  blockage [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] $y1 0
+  blockage [expr {$x1 - $margin}] $y2 [expr {$x2 + $margin}] [expr {$y2 + $margin}] 0
+  blockage [expr {$x1 - $margin}] $y1 $x1 $y2 0
+  blockage $x2 $y1 [expr {$x2 + $margin}] $y2 0
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Partitions stand in one column, P0 at the south, with their west edge at the input band. Origins sit on whole rows
+# and met4 pitches, so that their pins meet the top's tracks.
+set column_x 250.24
+set column_y 21.76
+set channel 29.92
+set y $column_y
+foreach inst [instances_of jet_finder] {
+  lassign [size_of $inst] width height
+  place_at $inst $column_x $y
+
+  # keep-out, and the plain channel above each partition
+  keepout $inst 2.0
+  blockage $column_x [expr {$y + $height}] [expr {$column_x + $width}] [expr {$y + $height + $channel}] 0
+  set y [expr {$y + $height + $channel}]
+}
+blockage $column_x 5.44 [expr {$column_x + $width}] $column_y 0
+if {$y - $channel > 2894.56} {
+  error "macros: the partition column reaches y [expr {$y - $channel}] um, above the core"
+}
+
+# SRAMs from the south: latency 0 to 2, the output corridor, latency 3 and readout 0 and 1. Neighbours share a
+# 60 um channel, which holds the lower macro's read capture and the upper macro's collar.
+set sram_x 1140.0
+set srams [concat [instances_of sky130_sram_2kbyte_1rw1r_32x512_8] [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]]
+set gaps {60 60 100 60 60}
+set y 45.44
+set previous {}
+foreach inst $srams gap [concat $gaps 0] {
+  lassign [size_of $inst] width height
+  place_at $inst $sram_x $y
+  keepout $inst 5.0
+
+  # The placer would fill a channel's mouths with logic, and global routing then overflows there.
+  if {$previous ne ""} {
+    lassign $previous below_top below_right
+    set right [expr {min($below_right, $sram_x + $width)}]
+    blockage [expr {$right - 20}] $below_top $right $y 1
+  }
+
+  set previous [list [expr {$y + $height}] [expr {$sram_x + $width}]]
+  set y [expr {$y + $height + $gap}]
+}
+
+# the plan keeps 40 um free above the last macro
+if {$y + 40 > 2894.56} {
+  error "macros: the SRAM column reaches y $y um, and leaves less than 40 um below the core's edge"
+}
+
+# The macro west channel carries only the routes to the macros' west pins.
+blockage 1110.0 5.44 $sram_x 2894.56 1

@@ -1,0 +1,170 @@
+# scan chains by location
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set first_chain $::env(SCAN_FIRST_CHAIN)
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The clock domain of a flop is the clock gate nearest the root on its way back through buffers and gates, or the
+# root itself.
+proc clock_domain {inst} {
+  set domain root
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm GATE] ne "NULL"} {
+      set domain [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[llength [$driver getITerms]] <= 6 && [$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $domain
+}
+
+# A chain snakes through its flops in an even number of rows, east to west and back, so that it starts and ends at
+# the east side.
+proc snake {flops} {
+  set flops [lsort -integer -index 2 $flops]
+  set y_low [lindex $flops 0 2]
+  set y_high [lindex $flops end 2]
+  set row_pitch [expr {20.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set rows [expr {max(2, 2 * int(round(($y_high - $y_low) / $row_pitch / 2.0)))}]
+  set row_height [expr {max(1.0, double($y_high - $y_low + 1) / $rows)}]
+  set ordered {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set members {}
+    foreach flop $flops {
+      if {min($rows - 1, int(([lindex $flop 2] - $y_low) / $row_height)) == $row} {
+        lappend members $flop
+      }
+    }
+    if {$row % 2 == 0} {
+      lappend ordered {*}[lsort -integer -decreasing -index 1 $members]
+    } else {
+      lappend ordered {*}[lsort -integer -increasing -index 1 $members]
+    }
+  }
+  return [lmap flop $ordered { lindex $flop 0 }]
+}
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A flop whose data input comes straight from a port may be the first stage of a synchronizer, and no chain may end
+# on one.
+proc fed_by_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# Where a chain passes from one clock domain to the next, a latch that is open while the clock of the flop before it
+# is low holds the data for half a cycle, so that skew between the domains cannot break hold in shift.
+proc lockup {flop data name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$flop getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+# flops by domain, the smallest domain first and each from south to north
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    dict lappend domains [clock_domain $inst] [list $inst $x $y]
+  }
+}
+set sequence {}
+foreach size [lsort -integer -index 1 [lmap {domain flops} $domains { list $domain [llength $flops] }]] {
+  set domain [lindex $size 0]
+  foreach flop [lsort -integer -index 2 [dict get $domains $domain]] {
+    lappend sequence [list {*}$flop $domain]
+  }
+}
+set flop_count [llength $sequence]
+puts "scan: $flop_count flops in [dict size $domains] clock domains"
+
+for {set part 0} {$part < $chain_count} {incr part} {
+  set chain [expr {$first_chain + $part}]
+  set members [lrange $sequence [expr {$part * $flop_count / $chain_count}] [expr {($part + 1) * $flop_count / $chain_count - 1}]]
+  if {[llength $members] > 1500} {
+    error "scan: chain $chain would hold [llength $members] flops"
+  }
+
+  # one snake for each domain in the chain
+  set pieces {}
+  foreach member $members {
+    dict lappend pieces [lindex $member 3] [lrange $member 0 2]
+  }
+  set pieces [lmap {domain flops} $pieces { snake $flops }]
+
+  set last [lindex $pieces end]
+  set end [llength $last]
+  while {[fed_by_port [lindex $last $end-1]]} {
+    incr end -1
+    if {$end == 0} {
+      error "scan: chain $chain has no flop that may end it"
+    }
+  }
+  lset pieces end [concat [lrange $last 0 $end-2] [lrange $last $end end] [lindex $last $end-1]]
+
+  # stitch
+  set previous [port_net "scan_in\[$chain\]"]
+  set lockups 0
+  foreach piece $pieces {
+    foreach inst $piece {
+      [$inst findITerm SCD] connect $previous
+      [$inst findITerm SCE] connect $scan_enable
+      set previous [net_of [$inst findITerm Q]]
+    }
+    if {$lockups < [llength $pieces] - 1} {
+      set previous [lockup $inst $previous "scan_lockup_${chain}_$lockups"]
+      incr lockups
+    }
+  }
+
+  # the RTL ties the scan output low until now
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+    set connected 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        incr connected
+      }
+    }
+    if {$connected == 0} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  puts "scan: chain $chain holds [llength $members] flops in [llength $pieces] clock domains with $lockups lockup\
+    latches, from [[lindex $pieces 0 0] getName] to [[lindex $pieces end end] getName]"
+}
