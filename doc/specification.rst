@@ -63,9 +63,9 @@ Pipeline
 Latency is counted in ``clk`` edges, from the edge that samples a grid at the lane ports (edge 0) to the edge that
 launches its list at the ``cand_`` ports.
 
-=======  ===============  =======================================================================
+=======  ===============  =====================================================================
 Edge     Where            Stage
-=======  ===============  =======================================================================
+=======  ===============  =====================================================================
 0        input band       lane registers at the pins
 1        input band       masking by the grid's sector, lane alignment check, masked grid
 2        partition        input registers at the west pins
@@ -78,7 +78,7 @@ Edge     Where            Stage
 13, 14   merge band       merge of (P0, P1) and of (P2, P3), best eight each
 15, 16   merge band       final merge
 17       output corridor  candidate registers, latency buffer write data
-=======  ===============  =======================================================================
+=======  ===============  =====================================================================
 
 A merge of two sorted lists of eight reverses one list and takes the elementwise maximum, which leaves a bitonic
 sequence of eight, and sorts it with three layers of compare-swaps. The four layers fit two stages.
@@ -280,12 +280,12 @@ Partition port budgets
   they need. The outputs get the same split: 8.0 ns outside for the wire to the merge band capture register, and 4.1 ns
   inside for the clock-to-output and the output buffer. The minimum delays are zero on both sides.
 
-===============================================  ================  =================
-Partition ports                                  Input delay (ns)  Output delay (ns)
-===============================================  ================  =================
+===============================================  =======================  =======================
+Partition ports                                  Input delay (ns)         Output delay (ns)
+===============================================  =======================  =======================
 ``grid_tower``, ``grid_valid``, ``rst_n``        0.0 to 8.0
 ``seed_threshold``, ``partition_index``          0.0 to 8.0
-``cand_sum``, ``cand_position``, ``cand_valid``                    0.0 to 8.0
-``scan_en``, ``scan_in`` (shift)                 0.0 to 20.0
-``scan_out`` (shift)                                               0.0 to 20.0
-===============================================  ================  =================
+``cand_sum``, ``cand_position``, ``cand_valid``                           0.0 to 8.0
+``scan_in`` in func, shift                       0.0 to 8.0, 0.0 to 20.0
+``scan_out`` in func, shift                                               0.0 to 8.0, 0.0 to 20.0
+===============================================  =======================  =======================

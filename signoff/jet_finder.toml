@@ -18,13 +18,31 @@ sdc = ["constraints/jet_finder.sdc"]
 # port budgets of the partition, derived in the specification
 [[timing.port]]
 name = ["grid_*", "rst_n", "seed_threshold*", "partition_index*"]
-modes = ["func"]
 input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = ["cand_*"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = ["*"]
