@@ -73,9 +73,10 @@ every edge, carrying one list per cycle, and are never stalled.
   holds the position, one candidate per 2x2 block) is given in the specification, section Function. Positions in columns
   4k to 4k+3 use the threshold of partition k.
 
-Configuration written over AXI4-Lite takes effect for the grids sampled from the edge after the write's ``axi_clk`` edge.
-A grid sampled within two cycles of a configuration write may see the old or the new value of that word, but never a mix
-within one word.
+A configuration write reaches the candidate path within a few cycles of its handshake edge H. Grids sampled before edge
+H-4 see the old value and grids sampled after edge H+2 the new one. A grid sampled in between may see either value of
+that word, but never a mix within one word. The thresholds act at edge 6 of the pipeline and the masks at edge 1, which
+is why the window starts before the handshake.
 
 Latency buffer entry
 --------------------

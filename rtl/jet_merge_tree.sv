@@ -109,11 +109,13 @@ module jet_merge_tree
   end
 
   // candidate registers
+  // The data registers have no reset, so a reset leaves grids in flight with their candidates. An invalid list is
+  // emptied here, once for the whole pipeline.
   always_ff @(posedge clk) begin
     list_sector <= sector_delay[DELAY_STAGES-1];
     list_crossing <= crossing_delay[DELAY_STAGES-1];
-    list_sum <= final_sum;
-    list_position <= final_position;
+    list_sum <= final_valid ? final_sum : '0;
+    list_position <= final_valid ? final_position : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

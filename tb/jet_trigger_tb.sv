@@ -25,6 +25,7 @@ module jet_trigger_tb;
   localparam int HISTORY = 16384;
   localparam int LIST_LATENCY = 17;
   localparam int MARCH_CYCLES = 5120;
+  localparam int MBIST_CYCLES = 5126;
   localparam int MBIST_LIMIT = 6000;
   localparam int NEVER = 1 << 30;
 
@@ -185,6 +186,7 @@ module jet_trigger_tb;
   logic [31:0] config_thresholds = DEFAULT_THRESHOLDS;
   int config_latency = DEFAULT_LATENCY;
   int config_change_edges [$];
+  int config_reset_edges [$];
   int latency_change_edge = -NEVER;
   int accept_hold = 0;
 
@@ -219,17 +221,22 @@ module jet_trigger_tb;
   bit last_taken_valid = 1'b0;
   int last_taken_base = 0;
   int taken_edges [$];
+  int taken_through [HISTORY];
+  int dropped_through [HISTORY];
   int fill_start_grid = NEVER;
   bit fill_after_mbist = 1'b0;
   int beats_total = 0;
   int beat_first_edge = -1;
   int beat_last_edge = -1;
+  int crossing_first_beat_edge = -1;
+  int first_word_delay_min = NEVER;
 
   // mbist model
   mbist_state_t mbist_state = MBIST_IDLE;
   int mbist_start_low = 0;
   int mbist_start_high = 0;
   int mbist_reference_edge = 0;
+  bit mbist_exact = 1'b0;
   int mbist_done_edge = -NEVER;
   int mbist_cycles = -1;
   int mbist_runs = 0;
@@ -246,10 +253,13 @@ module jet_trigger_tb;
   bit previous_mbist_done = 1'b0;
 
   int core_release_edge = 0;
+  int core_assert_edge = -NEVER;
 
   // axi master state
   int axi_write_edge = -1;
   int axi_read_edge = -1;
+  int axi_write_request_edge = -1;
+  int axi_read_request_edge = -1;
   logic [11:0] master_awaddr;
   logic [2:0] master_awprot;
   logic master_awvalid = 1'b0;
@@ -333,6 +343,15 @@ module jet_trigger_tb;
 
   function automatic bit axi_running(int edge_number);
     return axi_pin(edge_number - 1);
+  endfunction
+
+  function automatic bit core_running_from(int first_edge, int last_edge);
+    for (int edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
+      if (!core_running(edge_number)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // lanes and accepts are taken from the second edge after the synchronized release
@@ -448,27 +467,38 @@ module jet_trigger_tb;
     return config_mask == case_mask(index) && config_thresholds == (case_config[index][16] & THRESHOLD_FIELDS);
   endfunction
 
-  function automatic int clamp_latency(int value);
-    if (value < 24) begin
+  function automatic int clamp_latency(logic [31:0] value);
+    if (value < 32'd24) begin
       return 24;
     end
-    if (value > 500) begin
+    if (value > 32'd500) begin
       return 500;
     end
-    return value;
+    return int'(value);
   endfunction
 
   function automatic void note_config_change(int edge_number);
+    if (verbose) begin
+      $display("configuration write at edge %0d", edge_number);
+    end
     config_change_edges.push_back(edge_number);
     while (config_change_edges.size() > 0 && config_change_edges[0] < edge_number - 200) begin
       void'(config_change_edges.pop_front());
     end
   endfunction
 
-  // masks act at edge 1 and thresholds at edge 6 of a grid, so a write near a grid leaves its list open
+  // A grid sampled within two cycles of a configuration write may see the old or the new word. The write's edge is
+  // taken as its handshake edge or the axi_clk edge before it, at which the slave first sees the write, since either
+  // reading fits the specification. For the defaults after axi_rst_n no first grid is given, so the grids from eight
+  // before the reset to nine after it are left open.
   function automatic bit config_changed_near(int grid);
     foreach (config_change_edges[i]) begin
-      if (config_change_edges[i] >= grid - 3 && config_change_edges[i] <= grid + 8) begin
+      if (config_change_edges[i] >= grid - 2 && config_change_edges[i] <= grid + 4) begin
+        return 1'b1;
+      end
+    end
+    foreach (config_reset_edges[i]) begin
+      if (config_reset_edges[i] >= grid - 9 && config_reset_edges[i] <= grid + 8) begin
         return 1'b1;
       end
     end
@@ -598,7 +628,8 @@ module jet_trigger_tb;
 
   function automatic outcome_t decide_for_base(int accept_edge, int base);
     int written;
-    if (last_taken_valid && (((base - last_taken_base) % 512) + 512) % 512 == 0) begin
+    // an accept 512 grids later names the same address, which by then holds a newer grid
+    if (last_taken_valid && base == last_taken_base) begin
       return MERGED;
     end
     written = base_written(base);
@@ -731,6 +762,10 @@ module jet_trigger_tb;
     accept_edge = edge_count + 1;
     issue = 1'b0;
     outcome = UNSURE;
+
+    // the counters change two edges after the accept is sampled
+    taken_through[slot(edge_count)] = model_taken;
+    dropped_through[slot(edge_count)] = model_dropped;
     while (accept_requests.size() > 0 && accept_requests[0].accept_edge < accept_edge) begin
       fail($sformatf("bench: directed accept for edge %0d was missed", accept_requests[0].accept_edge));
       void'(accept_requests.pop_front());
@@ -833,6 +868,7 @@ module jet_trigger_tb;
     mbist_start_low = low;
     mbist_start_high = high;
     mbist_reference_edge = reference_edge;
+    mbist_exact = 1'b1;
     taken_edges = {};
   endfunction
 
@@ -869,6 +905,18 @@ module jet_trigger_tb;
     return mbist_state == MBIST_ACTIVE;
   endfunction
 
+  // a read returns a clk register from the cycle before its handshake edge, so the accept counters as they stood after
+  // the edge three before it
+  function automatic logic [31:0] expected_register_at(logic [11:0] address, int read_edge);
+    if (address == TAKEN_ADDRESS) begin
+      return 32'(taken_through[slot(read_edge - 3)]);
+    end
+    if (address == DROPPED_ADDRESS) begin
+      return 32'(dropped_through[slot(read_edge - 3)]);
+    end
+    return expected_register(address);
+  endfunction
+
   function automatic logic [31:0] expected_register(logic [11:0] address);
     case (address)
       ID_ADDRESS: return ID_VALUE;
@@ -894,7 +942,7 @@ module jet_trigger_tb;
     logic [31:0] value;
     if (address == LATENCY_ADDRESS) begin
       value = merge_bytes(32'(config_latency), data, strobe);
-      config_latency = clamp_latency(int'(value[8:0]));
+      config_latency = clamp_latency(value);
       latency_change_edge = edge_number;
     end else if (address == THRESHOLD_ADDRESS) begin
       config_thresholds = merge_bytes(config_thresholds, data, strobe) & THRESHOLD_FIELDS;
@@ -913,8 +961,9 @@ module jet_trigger_tb;
     config_thresholds = DEFAULT_THRESHOLDS;
     config_latency = DEFAULT_LATENCY;
     latency_change_edge = edge_number + 6;
-    for (int offset = 0; offset <= 6; offset++) begin
-      note_config_change(edge_number + offset);
+    config_reset_edges.push_back(edge_number);
+    while (config_reset_edges.size() > 0 && config_reset_edges[0] < edge_number - 200) begin
+      void'(config_reset_edges.pop_front());
     end
   endfunction
 
@@ -1047,6 +1096,7 @@ module jet_trigger_tb;
     next_axi_drive();
     cycles = 0;
     accepted = 1'b0;
+    axi_write_request_edge = edge_count + 1 + 2 * (aw_delay > w_delay ? aw_delay : w_delay);
     while (!accepted) begin
       address_sent = cycles >= aw_delay;
       data_sent = cycles >= w_delay;
@@ -1142,6 +1192,7 @@ module jet_trigger_tb;
     next_axi_drive();
     cycles = 0;
     accepted = 1'b0;
+    axi_read_request_edge = edge_count + 1;
     while (!accepted) begin
       master_araddr = address;
       master_arvalid = 1'b1;
@@ -1237,7 +1288,7 @@ module jet_trigger_tb;
   function automatic void check_read_data(logic [11:0] address, logic [31:0] data, logic [1:0] response);
     logic [31:0] expected;
     logic [1:0] expected_response;
-    expected = expected_register(address);
+    expected = expected_register_at(address, axi_read_edge);
     expected_response = is_mapped(address) ? OKAY : SLVERR;
     if (data !== expected || response !== expected_response) begin
       $display("ERROR cycle %0d: read of %03h: %08h response %0d, expected %08h response %0d", edge_count, address, data,
@@ -1354,6 +1405,7 @@ module jet_trigger_tb;
     next_drive();
     if (core) begin
       rst_n = 1'b0;
+      core_assert_edge = edge_count + 1;
     end
     if (axi) begin
       assert_axi_reset();
@@ -1438,8 +1490,9 @@ module jet_trigger_tb;
       end
     end
     if (killed) begin
-      if (cand_valid) begin
-        fail($sformatf("list of grid %0d is valid although rst_n was asserted on its way", grid));
+      if (cand_valid || seen[111:0] != '0) begin
+        fail($sformatf("list of grid %0d at edge %0d, rst_n asserted on its way: valid %0d candidates %h, %s", grid,
+                       sample_edge, cand_valid, seen[111:0], "expected an invalid empty list"));
       end
       return;
     end
@@ -1458,10 +1511,22 @@ module jet_trigger_tb;
     end
   endtask
 
+  // the first word of an accept sampled at edge t transfers at edge t+11 at the earliest
+  task automatic check_first_word(int accept_edge, int beat_edge);
+    if (beat_edge - accept_edge < first_word_delay_min) begin
+      first_word_delay_min = beat_edge - accept_edge;
+    end
+    if (beat_edge < accept_edge + 11) begin
+      fail($sformatf("first word of the crossing accepted at edge %0d transferred at edge %0d, %0d cycles after it",
+                     accept_edge, beat_edge, beat_edge - accept_edge));
+    end
+  endtask
+
   // a crossing read out while the taken accepts are not known: the first accept in order whose words match
-  function automatic bit resolve_maybe_crossing(logic [63:0] words [4]);
+  function automatic bit resolve_maybe_crossing(logic [63:0] words [4], output int accept_edge);
     int match;
     match = -1;
+    accept_edge = -1;
     foreach (readout_expected[i]) begin
       if (readout_expected[i].words == words) begin
         match = i;
@@ -1480,6 +1545,7 @@ module jet_trigger_tb;
     end
     last_taken_valid = 1'b1;
     last_taken_base = readout_expected[0].base;
+    accept_edge = readout_expected[0].accept_edge;
     void'(readout_expected.pop_front());
     maybe_taken++;
     return 1'b1;
@@ -1487,6 +1553,7 @@ module jet_trigger_tb;
 
   task automatic handle_beat(int beat_edge);
     crossing_t head;
+    int matched_edge;
     beats_total++;
     if (beat_first_edge < 0) begin
       beat_first_edge = beat_edge;
@@ -1497,6 +1564,12 @@ module jet_trigger_tb;
       return;
     end
     head = readout_expected[0];
+    if (readout_word_index == 0) begin
+      crossing_first_beat_edge = beat_edge;
+      if (!head.maybe) begin
+        check_first_word(head.accept_edge, beat_edge);
+      end
+    end
     if (ro_last != (readout_word_index == 3)) begin
       fail($sformatf("ro_last %0d on word %0d of the crossing accepted at edge %0d", ro_last, readout_word_index,
                      head.accept_edge));
@@ -1506,9 +1579,11 @@ module jet_trigger_tb;
       readout_word_index++;
       if (readout_word_index == 4) begin
         readout_word_index = 0;
-        if (!resolve_maybe_crossing(readout_buffer)) begin
+        if (!resolve_maybe_crossing(readout_buffer, matched_edge)) begin
           fail($sformatf("readout crossing %h %h %h %h matches no accept in order (lost or repeated)", readout_buffer[0],
                          readout_buffer[1], readout_buffer[2], readout_buffer[3]));
+        end else begin
+          check_first_word(matched_edge, crossing_first_beat_edge);
         end
       end
       return;
@@ -1583,18 +1658,16 @@ module jet_trigger_tb;
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
     end
 
-    quiet = 1'b1;
-    for (int edge_number = sample_edge - 5; edge_number <= sample_edge; edge_number++) begin
-      if (core_pin(edge_number)) begin
-        quiet = 1'b0;
-      end
-    end
+    // A handshake at edge sample_edge + 1 is allowed with the core running after the five edges before it, since the
+    // readies rise at the second axi_clk edge after the release. One at the first axi_clk edge after the reset took
+    // effect is the SLVERR case.
+    quiet = !(core_running_from(sample_edge - 4, sample_edge) || core_running_from(sample_edge - 6, sample_edge - 2));
     if (quiet && axi_phase) begin
       if (s_axi_awvalid && s_axi_wvalid && is_core_address(s_axi_awaddr) && (s_axi_awready || s_axi_wready)) begin
-        fail($sformatf("write to clk register %03h ready under rst_n", s_axi_awaddr));
+        fail($sformatf("write to clk register %03h ready for edge %0d under rst_n", s_axi_awaddr, sample_edge + 1));
       end
       if (s_axi_arvalid && is_core_address(s_axi_araddr) && s_axi_arready) begin
-        fail($sformatf("read of clk register %03h ready under rst_n", s_axi_araddr));
+        fail($sformatf("read of clk register %03h ready for edge %0d under rst_n", s_axi_araddr, sample_edge + 1));
       end
     end
   endtask
@@ -1641,6 +1714,9 @@ module jet_trigger_tb;
         if (mbist_cycles < MARCH_CYCLES || mbist_cycles >= MBIST_LIMIT) begin
           fail($sformatf("MBIST took %0d cycles, expected %0d to %0d", mbist_cycles, MARCH_CYCLES, MBIST_LIMIT - 1));
         end
+        if (mbist_exact && mbist_cycles != MBIST_CYCLES) begin
+          fail($sformatf("MBIST took %0d cycles from its start cycle, expected %0d", mbist_cycles, MBIST_CYCLES));
+        end
         if (mbist_fail !== expected_fail_bits) begin
           fail($sformatf("mbist_fail %b at done, expected %b", mbist_fail, expected_fail_bits));
         end
@@ -1667,6 +1743,10 @@ module jet_trigger_tb;
     // the model follows the synchronized core reset
     if (!core_running(sample_edge)) begin
       core_reset_flush();
+      for (int edge_number = sample_edge - 2; edge_number <= sample_edge; edge_number++) begin
+        taken_through[slot(edge_number)] = 0;
+        dropped_through[slot(edge_number)] = 0;
+      end
     end
     if (rst_n && !core_pin(sample_edge)) begin
       fill_start_grid = sample_edge + 3;
@@ -1757,6 +1837,16 @@ module jet_trigger_tb;
     accept_hold--;
   endtask
 
+  // counter reads while accepts go on, each against the count from the cycle before its handshake
+  task automatic read_counters_in_traffic(int cycles);
+    int stop;
+    stop = edge_count + cycles;
+    while (edge_count < stop) begin
+      check_register($urandom_range(1) == 0 ? TAKEN_ADDRESS : DROPPED_ADDRESS);
+      wait_cycles($urandom_range(2, 30));
+    end
+  endtask
+
   task automatic run_workload();
     int latency;
     int window;
@@ -1776,7 +1866,7 @@ module jet_trigger_tb;
     section("sustained grids with accepts and readout");
     accept_random = 1'b1;
     accept_percent = 8;
-    wait_cycles(case_grids[WORKLOAD].size());
+    read_counters_in_traffic(case_grids[WORKLOAD].size());
     accept_random = 1'b0;
     wait_cycles(30);
     ready_mode = READY_HIGH;
@@ -1789,6 +1879,7 @@ module jet_trigger_tb;
     rate = real'(lists_valid) / real'(window);
     $display("workload: %0d lists checked in full, %0d valid lists over %0d cycles", lists_checked, lists_valid, window);
     $display("workload: %0d accepts issued, %0d taken, %0d readout words", accepts_issued, model_taken, beats_total);
+    $display("workload: first word of a crossing at the earliest %0d cycles after its accept", first_word_delay_min);
     $display("FIGURE grids_per_cycle %0.3f", rate);
     $display("FIGURE latency_cycles %0d", latency);
     if (latency != LIST_LATENCY) begin
@@ -1804,6 +1895,7 @@ module jet_trigger_tb;
 
   task automatic run_datapath();
     logic [127:0] entry;
+    int checked_before;
     start_run();
     section("vectors against the bench's reading of the rules");
     for (int index = 1; index < CASES; index++) begin
@@ -1833,6 +1925,26 @@ module jet_trigger_tb;
       check_register(ALIGNMENT_ADDRESS);
     end
     check_counters();
+
+    section("configuration written while grids stream");
+    write_config_case(WORKLOAD);
+    begin_stream(WORKLOAD);
+    wait_cycles(LIST_LATENCY + 4);
+    checked_before = lists_checked;
+    for (int round = 0; round < 30; round++) begin
+      if (round % 3 == 0) begin
+        write_register(THRESHOLD_ADDRESS, $urandom & 32'h0707_0707);
+      end else begin
+        write_register(MASK_ADDRESS + 12'(4 * $urandom_range(15)), $urandom & $urandom & $urandom);
+      end
+      wait_cycles($urandom_range(0, 6));
+    end
+    wait_cycles(LIST_LATENCY + 4);
+    stream_case = -1;
+    $display("datapath: %0d lists checked in full around configuration writes", lists_checked - checked_before);
+    if (lists_checked - checked_before < 100) begin
+      fail("bench: too few lists checked around configuration writes");
+    end
     $display("datapath: %0d lists checked in full", lists_checked);
   endtask
 
@@ -1885,6 +1997,25 @@ module jet_trigger_tb;
     check_register(LATENCY_ADDRESS);
     write_register(LATENCY_ADDRESS, 32'h0000_0000, 4'b1100);
     check_register(LATENCY_ADDRESS);
+
+    // the merged word is clamped as a whole, so set bits above bit 8 clamp to the top
+    write_latency(DEFAULT_LATENCY);
+    write_register(LATENCY_ADDRESS, 32'hFFFF_0000, 4'b1100);
+    read_expect(LATENCY_ADDRESS, 32'd500, "0xFFFF0000 with strobes 1100 over 100");
+    write_latency(DEFAULT_LATENCY);
+    write_register(LATENCY_ADDRESS, 32'h0000_0300, 4'b0010);
+    read_expect(LATENCY_ADDRESS, 32'd500, "0x300 with strobes 0010 over 100");
+    write_latency(DEFAULT_LATENCY);
+    write_register(LATENCY_ADDRESS, 32'h8000_0000, 4'b1000);
+    read_expect(LATENCY_ADDRESS, 32'd500, "0x80000000 with strobes 1000 over 100");
+    write_register(LATENCY_ADDRESS, 32'h0000_0010, 4'b1111);
+    read_expect(LATENCY_ADDRESS, 32'd24, "0x10 with all strobes");
+    write_register(LATENCY_ADDRESS, 32'h0000_01F4, 4'b0011);
+    read_expect(LATENCY_ADDRESS, 32'd500, "500 with strobes 0011");
+    write_register(LATENCY_ADDRESS, 32'h0000_01F5, 4'b0001);
+    read_expect(LATENCY_ADDRESS, 32'd500, "0xF5 with strobe 0001 over 500");
+    write_register(LATENCY_ADDRESS, 32'h0000_0017, 4'b0011);
+    read_expect(LATENCY_ADDRESS, 32'd24, "23 with strobes 0011");
 
     section("accept latency clamped to 24..500");
     foreach (latencies[i]) begin
@@ -2155,9 +2286,85 @@ module jet_trigger_tb;
     check_register(MASK_ADDRESS + 12'h00C);
   endtask
 
+  // The core reset takes effect after the edge that follows the first edge sampling rst_n low. An access to a clk
+  // register whose handshake edge lies within one axi_clk cycle of that edge may end normally or with SLVERR. Earlier
+  // ones end normally, one two edges after it ends with SLVERR, and later ones wait for the release.
+  function automatic int reset_effect_distance(int handshake_edge);
+    return handshake_edge - (core_assert_edge + 1);
+  endfunction
+
+  task automatic check_reset_read(logic [11:0] address, logic [31:0] value_earlier, logic [31:0] data,
+                                  logic [1:0] response, bit aborted, int handshake_edge);
+    int distance;
+    distance = reset_effect_distance(handshake_edge);
+    if (verbose) begin
+      $display("read of %03h around rst_n: handshake %0d edges from the reset taking effect, %0d response %0d", address,
+               distance, data, response);
+    end
+    if (aborted) begin
+      fail($sformatf("read of %03h around rst_n did not complete", address));
+    end else if (distance < -1) begin
+      if (data !== value_earlier || response !== OKAY) begin
+        fail($sformatf("read of %03h at edge %0d, before rst_n took effect: %0d response %0d, expected %0d with OKAY",
+                       address, handshake_edge, data, response, value_earlier));
+      end
+    end else if (distance <= 1) begin
+      if (!(data === value_earlier && response === OKAY) && !(data === 32'h0 && response === SLVERR)) begin
+        fail($sformatf("read of %03h at edge %0d, as rst_n took effect: %0d response %0d, expected %0d with OKAY %s",
+                       address, handshake_edge, data, response, value_earlier, "or 0 with SLVERR"));
+      end
+    end else if (handshake_edge < core_release_edge) begin
+      if (data !== 32'h0 || response !== SLVERR) begin
+        fail($sformatf("read of %03h at edge %0d, ready as rst_n took effect: %0d response %0d, expected 0 with SLVERR",
+                       address, handshake_edge, data, response));
+      end
+    end else if (data !== 32'h0 || response !== OKAY) begin
+      fail($sformatf("read of %03h at edge %0d, after rst_n: %0d response %0d, expected 0 with OKAY", address,
+                     handshake_edge, data, response));
+    end
+    check_ready_rise(address, axi_read_request_edge, handshake_edge);
+  endtask
+
+  // an access waiting through rst_n is taken at the first axi_clk edge after the readies rise, which they do at the
+  // second axi_clk edge after the release
+  task automatic check_ready_rise(logic [11:0] address, int request_edge, int handshake_edge);
+    if (handshake_edge > core_release_edge && request_edge < core_release_edge + 6
+        && handshake_edge > core_release_edge + 7) begin
+      fail($sformatf("access to %03h waiting through rst_n (released before edge %0d) taken only at edge %0d", address,
+                     core_release_edge, handshake_edge));
+    end
+  endtask
+
+  task automatic check_reset_write(logic [1:0] response, bit aborted, int handshake_edge);
+    int distance;
+    distance = reset_effect_distance(handshake_edge);
+    if (verbose) begin
+      $display("write of MBIST_CONTROL around rst_n: handshake %0d edges from the reset taking effect, response %0d",
+               distance, response);
+    end
+    if (aborted) begin
+      fail("write of MBIST_CONTROL around rst_n did not complete");
+    end else if (distance < -1 || handshake_edge >= core_release_edge) begin
+      if (response !== OKAY) begin
+        fail($sformatf("write of MBIST_CONTROL at edge %0d, outside the reset window: response %0d, expected OKAY",
+                       handshake_edge, response));
+      end
+    end else if (distance > 1) begin
+      if (response !== SLVERR) begin
+        fail($sformatf("write of MBIST_CONTROL at edge %0d, ready as rst_n took effect: response %0d, expected SLVERR",
+                       handshake_edge, response));
+      end
+    end else if (response !== OKAY && response !== SLVERR) begin
+      fail($sformatf("write of MBIST_CONTROL at edge %0d, as rst_n took effect: response %0d", handshake_edge,
+                     response));
+    end
+    check_ready_rise(MBIST_CONTROL_ADDRESS, axi_write_request_edge, handshake_edge);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
-    logic [31:0] taken_earlier;
+    logic [31:0] value_earlier;
+    logic [11:0] address;
     logic [1:0] response;
     bit aborted;
     int release_edge;
@@ -2285,40 +2492,43 @@ module jet_trigger_tb;
     write_config_case(WORKLOAD);
 
     section("rst_n in each cycle of a transfer");
-    for (int offset = 0; offset < 10; offset++) begin
-      taken_earlier = 32'(model_taken);
+    for (int offset = -6; offset < 10; offset++) begin
+      address = offset % 2 == 0 ? TAKEN_ADDRESS : DROPPED_ADDRESS;
+      value_earlier = expected_register(address);
+      if (value_earlier == 0) begin
+        fail($sformatf("bench: %03h reads zero before rst_n, so the old value and zero look alike", address));
+      end
       fork
-        axi_read(TAKEN_ADDRESS, data, response, aborted, 2, 60);
         begin
-          wait_cycles(offset);
+          wait_cycles(offset < 0 ? -offset : 0);
+          axi_read(address, data, response, aborted, 2, 60);
+        end
+        begin
+          wait_cycles(offset > 0 ? offset : 0);
           pulse_resets(1'b1, 1'b0, 8);
           release_edge = core_release_edge;
         end
       join
-      if (response !== OKAY || (data !== taken_earlier && data !== 32'h0)) begin
-        fail($sformatf("read of ACCEPTS_TAKEN around rst_n: %0d response %0d, expected %0d or 0", data, response,
-                       taken_earlier));
-      end
-      if (axi_read_edge > release_edge && data !== 32'h0) begin
-        fail($sformatf("read of ACCEPTS_TAKEN accepted after rst_n gave %0d", data));
-      end
+      check_reset_read(address, value_earlier, data, response, aborted, axi_read_edge);
       accept_random = 1'b1;
-      wait_cycles(150);
+      wait_cycles(250);
       accept_random = 1'b0;
       wait_cycles(12);
     end
-    for (int offset = 0; offset < 10; offset++) begin
+    for (int offset = -6; offset < 10; offset++) begin
       fork
         begin
+          wait_cycles(offset < 0 ? -offset : 0);
           accept_hold++;
           axi_write(MBIST_CONTROL_ADDRESS, 32'h1, 4'hF, response, aborted, 2, 60);
           accept_hold--;
         end
         begin
-          wait_cycles(offset);
+          wait_cycles(offset > 0 ? offset : 0);
           pulse_resets(1'b1, 1'b0, 8);
         end
       join
+      check_reset_write(response, aborted, axi_write_edge);
       wait_cycles(10);
       check_register(MBIST_STATUS_ADDRESS);
       if (mbist_state == MBIST_ACTIVE) begin
@@ -2459,6 +2669,12 @@ module jet_trigger_tb;
     section("accepts on either sector of a crossing and on both");
     accept_crossing_patterns();
 
+    section("two accepts 512 cycles apart on one buffer address");
+    accepts_on_one_address();
+
+    section("counters read one to four edges after an accept");
+    counter_timing();
+
     section("accept latency at its limits and clamped");
     foreach (latencies[i]) begin
       write_latency(latencies[i]);
@@ -2522,6 +2738,8 @@ module jet_trigger_tb;
     model_dropped = saturate(dropped_before + issued - maybe_taken);
     check_counters();
 
+    $display("accepts: first word of a crossing at the earliest %0d cycles after its accept", first_word_delay_min);
+
     section("traffic after the FIFO was full");
     ready_mode = READY_RANDOM;
     accept_random = 1'b1;
@@ -2529,6 +2747,64 @@ module jet_trigger_tb;
     accept_random = 1'b0;
     ready_mode = READY_HIGH;
     wait_readout_idle();
+    check_counters();
+  endtask
+
+  // the second accept names the same address as the first, rewritten since with a newer grid, so it is a new crossing
+  task automatic accepts_on_one_address();
+    int accept_edge;
+    int grid;
+    ready_mode = READY_HIGH;
+    accept_sector(1'b0, TAKEN, accept_edge);
+    grid = accept_edge - config_latency;
+    wait_until_edge(accept_edge + 500);
+    if (!last_taken_valid || last_taken_base != grid) begin
+      fail($sformatf("bench: grid %0d is not the last taken base", grid));
+    end
+    if (grid_edge[slot(grid + 512)] != grid + 512 || !grid_has_lane[slot(grid + 512)]
+        || grid_sector[slot(grid + 512)]) begin
+      fail($sformatf("bench: grid %0d is not a valid sector 0 grid", grid + 512));
+    end
+    request_accept(accept_edge + 512, TAKEN);
+    wait_until_edge(accept_edge + 540);
+    wait_readout_idle();
+    check_counters();
+  endtask
+
+  // ACCEPTS_TAKEN counts an accept two edges after it is sampled, and a read returns the count from the cycle before
+  // its handshake edge
+  task automatic counter_timing();
+    int accept_edge;
+    int read_edge;
+    int lag;
+    int taken_before;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    ready_mode = READY_HIGH;
+    for (int delay = 1; delay <= 4; delay++) begin
+      wait_cycles(30);
+      check_register(ID_ADDRESS);
+      lag = axi_read_edge - axi_read_request_edge;
+      while (!axi_phase) begin
+        next_drive();
+      end
+      read_edge = edge_count + 13 + lag;
+      accept_edge = read_edge - delay;
+      request_accept(accept_edge, TAKEN);
+      taken_before = model_taken;
+      wait_until_edge(edge_count + 11);
+      read_request_check = 1'b1;
+      axi_read(TAKEN_ADDRESS, data, response, aborted);
+      if (axi_read_edge != read_edge) begin
+        fail($sformatf("bench: read of ACCEPTS_TAKEN taken at edge %0d, meant for %0d", axi_read_edge, read_edge));
+      end
+      if (data !== 32'(saturate(taken_before + (delay >= 3 ? 1 : 0)))) begin
+        fail($sformatf("ACCEPTS_TAKEN read at edge %0d, %0d edges after an accept: %0d, expected %0d", read_edge, delay,
+                       data, saturate(taken_before + (delay >= 3 ? 1 : 0))));
+      end
+      wait_readout_idle();
+    end
     check_counters();
   endtask
 
@@ -2601,8 +2877,11 @@ module jet_trigger_tb;
     section("writes that start no test");
     write_register(MBIST_CONTROL_ADDRESS, 32'h0);
     write_register(MBIST_CONTROL_ADDRESS, 32'h1, 4'b1110);
+    write_register(MBIST_CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    write_register(MBIST_CONTROL_ADDRESS, 32'hFFFF_FFFF, 4'b0000);
     wait_cycles(20);
     check_register(MBIST_STATUS_ADDRESS);
+    check_register(MBIST_CONTROL_ADDRESS);
 
     section("MBIST started by pin and register in one cycle");
     accept_hold++;
@@ -2616,7 +2895,8 @@ module jet_trigger_tb;
     join
     mbist_start_low = pin_edge < mbist_start_low ? pin_edge : mbist_start_low;
     mbist_start_high = pin_edge + 4 > mbist_start_high ? pin_edge + 4 : mbist_start_high;
-    mbist_reference_edge = pin_edge < mbist_reference_edge ? pin_edge : mbist_reference_edge;
+    mbist_reference_edge = pin_edge + 1 < mbist_reference_edge ? pin_edge + 1 : mbist_reference_edge;
+    mbist_exact = 1'b0;
     accept_hold--;
     wait_cycles(40);
     mbist_start = 1'b0;
@@ -2629,7 +2909,7 @@ module jet_trigger_tb;
     next_drive();
     mbist_start = 1'b1;
     pin_edge = edge_count + 1;
-    mbist_started(pin_edge, pin_edge + 4, pin_edge);
+    mbist_started(pin_edge, pin_edge + 4, pin_edge + 1);
     wait_cycles(8);
     accept_hold--;
     wait_cycles(30);
@@ -2752,7 +3032,7 @@ module jet_trigger_tb;
           ready_percent = $urandom_range(20, 90);
         end
       endcase
-      wait_cycles($urandom_range(20, 150));
+      read_counters_in_traffic($urandom_range(20, 150));
     end
     accept_random = 1'b0;
     ready_mode = READY_HIGH;
