@@ -100,3 +100,9 @@ clean:
 
 # per level: make place-jet_finder
 $(foreach level,$(LEVELS),$(foreach target,$(targets),$(eval $(target)-$(level): ; @$$(MAKE) --no-print-directory $(target) LEVEL=$(level))))
+
+# bench vectors from the reference model, at the package's CANDIDATES
+candidates = $(shell sed -n 's/.*parameter int CANDIDATES = \([0-9]*\);.*/\1/p' rtl/jet_pkg.sv)
+.PHONY: vectors
+vectors:
+	python3 model/generate_cases.py --candidates $(candidates)

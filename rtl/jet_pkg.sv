@@ -1,7 +1,7 @@
 package jet_pkg;
 
   // sizing
-  parameter int CANDIDATES = 16;
+  parameter int CANDIDATES = 8;
 
   // grid geometry
   parameter int PHI_COLUMNS = 16;
