@@ -64,7 +64,7 @@ route: cts
 	$(call stage_recipe,route,$(orfs) do-route,$(results)/5_route.odb,cts)
 
 finish: route
-	$(call stage_recipe,finish,$(orfs) do-finish,$(results)/6_final.odb,route)
+	$(call stage_recipe,finish,$(orfs) do-finish do-gds,$(results)/6_final.gds,route)
 
 # run-time copies of the SRAM views
 prepare-views:
@@ -106,3 +106,16 @@ candidates = $(shell sed -n 's/.*parameter int CANDIDATES = \([0-9]*\);.*/\1/p' 
 .PHONY: vectors
 vectors:
 	python3 model/generate_cases.py --candidates $(candidates)
+
+# The top synthesized with the partition as a black box, for the constraint check of a landing, which has no
+# partition views.
+ci_top = $(CURDIR)/build/ci/jet_trigger
+ci_sram_libs = $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(CURDIR)/build/views/sram/$(sram)_typical.lib)
+.PHONY: ci-synth-jet_trigger
+ci-synth-jet_trigger: prepare-views
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/jet_trigger/config.mk WORK_HOME=$(ci_top) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_BLACKBOXES=jet_finder ADDITIONAL_LIBS="$(ci_sram_libs)" \
+	  VERILOG_FILES="$(CURDIR)/rtl/jet_pkg.sv $(filter-out $(CURDIR)/rtl/jet_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))" \
+	  do-yosys-canonicalize do-yosys
+	# the black box keeps its parameters, which a netlist reader does not take
+	perl -0pe 's/jet_finder #\(.*?\) (u_finder\d)/jet_finder $$1/gs' $(ci_top)/results/sky130hd/jet_trigger/base/1_2_yosys.v > $(ci_top)/synth.v

@@ -25,6 +25,54 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+
+# shift mode: the chains at 20 MHz, and the functional ports held to their functional budgets against scan_clk
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["lane_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["trig_accept"]
+modes = ["shift"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = ["ro_*", "axi_phase", "mbist_done", "mbist_fail*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -46,6 +46,11 @@ export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
+# Repair overfixes slew and capacitance, because the routed parasitics exceed the placement estimates. Without the
+# margin 25 pins were over their slew limit and 4 over their capacitance limit after routing.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4

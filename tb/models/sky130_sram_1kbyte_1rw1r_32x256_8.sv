@@ -19,8 +19,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 );
 
   localparam int WORDS = 256;
-  localparam realtime READ_DELAY = 3.0ns;
-  localparam realtime HOLD_DELAY = 1.0ns;
+  localparam real READ_DELAY = 3.0;
+  localparam real HOLD_DELAY = 1.0;
 
   // planted fault, selected by +ram_fault=INSTANCE: one cell stuck at 1, or with +ram_fault_port=1 one bit of
   // port 1's read data stuck at 0 at that address
