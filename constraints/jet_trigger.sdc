@@ -35,6 +35,9 @@ set collar_select [get_pins {u_control.u_mbist.select$*/Q}]
 if {$functional} {
   # the clock mux passes clk and the divider gate obeys its enable
   set_case_analysis 0 [get_ports test_mode]
+
+  # the tester holds scan_clk low outside shift
+  set_case_analysis 0 [get_ports scan_clk]
 }
 if {$mode in {func mbist}} {
   # capture: every scan flop takes its data input
@@ -57,6 +60,9 @@ if {$mode eq "shift"} {
   # Both resets are held released while the chains shift, and in test mode they bypass their synchronizers.
   set_case_analysis 1 [get_ports rst_n]
   set_case_analysis 1 [get_ports axi_rst_n]
+
+  # the clock mux leaves clk out in test mode
+  set_case_analysis 0 [get_ports clk]
 }
 
 # The SRAM input tables end at 0.04 ns, which no driver meets at the slow corner. The flow's copy of their Liberty
@@ -122,11 +128,13 @@ set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # The resets and mbist_start are asynchronous and each enters a synchronizer. The bound keeps the wire from the pin
-# to its first stage short, and hold has no meaning there.
+# to its first stage short, and hold has no meaning there. The input delay only gives the paths a clock, so that the
+# bound applies to them.
 if {$functional} {
   set asynchronous [get_ports {rst_n axi_rst_n mbist_start}]
 } else {
   set asynchronous [get_ports mbist_start]
 }
+set_input_delay {*}$core 0.0 $asynchronous
 set_max_delay -ignore_clock_latency 6.0 -from $asynchronous
 set_false_path -hold -from $asynchronous

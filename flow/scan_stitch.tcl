@@ -2,7 +2,6 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set first_chain $::env(SCAN_FIRST_CHAIN)
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 # The clock domain of a flop is the clock gate nearest the root on its way back through buffers and gates, or the
 # root itself.
@@ -90,6 +89,40 @@ proc lockup {flop data name} {
   return $output
 }
 
+# The scan enable reaches thousands of flops. Left as one net, it slows each timing update of repair_design so much
+# that the top's never ended, so each run of 64 flops along the chains gets an inverter of its own and every eight of
+# those share a driving inverter. Inverters, unlike buffers, stay through the placer's buffer removal.
+proc scan_enable_tree {flops} {
+  set block [ord::get_db_block]
+  set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
+  set leaves {}
+  for {set first 0} {$first < [llength $flops]} {incr first 64} {
+    set group [lrange $flops $first [expr {$first + 63}]]
+    set leaf [odb::dbInst_create $block $inverter "scan_enable_leaf_$first"]
+    set output [odb::dbNet_create $block "scan_enable_$first"]
+    [$leaf findITerm Y] connect $output
+    foreach flop $group {
+      [$flop findITerm SCE] connect $output
+    }
+    $leaf setLocation {*}[[lindex $group 0] getLocation]
+    $leaf setPlacementStatus PLACED
+    lappend leaves $leaf
+  }
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  for {set first 0} {$first < [llength $leaves]} {incr first 8} {
+    set group [lrange $leaves $first [expr {$first + 7}]]
+    set driver [odb::dbInst_create $block $inverter "scan_enable_driver_$first"]
+    set output [odb::dbNet_create $block "scan_enable_branch_$first"]
+    [$driver findITerm A] connect $scan_enable
+    [$driver findITerm Y] connect $output
+    foreach leaf $group {
+      [$leaf findITerm A] connect $output
+    }
+    $driver setLocation {*}[[lindex $group 0] getLocation]
+    $driver setPlacementStatus PLACED
+  }
+}
+
 # flops by domain, the smallest domain first and each from south to north
 set domains {}
 foreach inst [$block getInsts] {
@@ -107,6 +140,7 @@ foreach size [lsort -integer -index 1 [lmap {domain flops} $domains { list $doma
 }
 set flop_count [llength $sequence]
 puts "scan: $flop_count flops in [dict size $domains] clock domains"
+set stitched {}
 
 for {set part 0} {$part < $chain_count} {incr part} {
   set chain [expr {$first_chain + $part}]
@@ -138,8 +172,8 @@ for {set part 0} {$part < $chain_count} {incr part} {
   foreach piece $pieces {
     foreach inst $piece {
       [$inst findITerm SCD] connect $previous
-      [$inst findITerm SCE] connect $scan_enable
       set previous [net_of [$inst findITerm Q]]
+      lappend stitched $inst
     }
     if {$lockups < [llength $pieces] - 1} {
       set previous [lockup $inst $previous "scan_lockup_${chain}_$lockups"]
@@ -168,3 +202,5 @@ for {set part 0} {$part < $chain_count} {incr part} {
   puts "scan: chain $chain holds [llength $members] flops in [llength $pieces] clock domains with $lockups lockup\
     latches, from [[lindex $pieces 0 0] getName] to [[lindex $pieces end end] getName]"
 }
+
+scan_enable_tree $stitched

@@ -46,10 +46,11 @@ export POST_CTS_TCL = $(SHARED_FLOW)/post_cts.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
-# Repair overfixes slew and capacitance, because the routed parasitics exceed the placement estimates. Without the
-# margin 25 pins were over their slew limit and 4 over their capacitance limit after routing.
-export SLEW_MARGIN = 30
-export CAP_MARGIN = 30
+# Repair overfixes slew and capacitance, because the routed parasitics and the antenna diodes added after routing
+# exceed the placement estimates. With no margin 25 pins were over their slew limit after routing, and with 30% still 9,
+# most of them driving a diode.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 
 # routing
 export MIN_ROUTING_LAYER = met1

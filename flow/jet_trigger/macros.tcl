@@ -1,6 +1,4 @@
 # macro placement
-set block [ord::get_db_block]
-
 proc instances_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -25,19 +23,6 @@ proc blockage {x1 y1 x2 y2 soft} {
   }
 }
 
-# a ring of hard blockage around a macro
-proc keepout {inst margin} {
-  set box [$inst getBBox]
-  set x1 [ord::dbu_to_microns [$box xMin]]
-  set y1 [ord::dbu_to_microns [$box yMin]]
-  set x2 [ord::dbu_to_microns [$box xMax]]
-  set y2 [ord::dbu_to_microns [$box yMax]]
-  blockage [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] $y1 0
-  blockage [expr {$x1 - $margin}] $y2 [expr {$x2 + $margin}] [expr {$y2 + $margin}] 0
-  blockage [expr {$x1 - $margin}] $y1 $x1 $y2 0
-  blockage $x2 $y1 [expr {$x2 + $margin}] $y2 0
-}
-
 proc size_of {inst} {
   set master [$inst getMaster]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
@@ -53,12 +38,12 @@ foreach inst [instances_of jet_finder] {
   lassign [size_of $inst] width height
   place_at $inst $column_x $y
 
-  # keep-out, and the plain channel above each partition
-  keepout $inst 2.0
-  blockage $column_x [expr {$y + $height}] [expr {$column_x + $width}] [expr {$y + $height + $channel}] 0
+  # A channel above each partition that the placer keeps clear. The blockage is soft, because repair puts buffers
+  # there on wires across the column, and a hard one leaves them too far from a legal site.
+  blockage $column_x [expr {$y + $height}] [expr {$column_x + $width}] [expr {$y + $height + $channel}] 1
   set y [expr {$y + $height + $channel}]
 }
-blockage $column_x 5.44 [expr {$column_x + $width}] $column_y 0
+blockage $column_x 5.44 [expr {$column_x + $width}] $column_y 1
 if {$y - $channel > 2894.56} {
   error "macros: the partition column reaches y [expr {$y - $channel}] um, above the core"
 }
@@ -73,7 +58,6 @@ set previous {}
 foreach inst $srams gap [concat $gaps 0] {
   lassign [size_of $inst] width height
   place_at $inst $sram_x $y
-  keepout $inst 5.0
 
   # The placer would fill a channel's mouths with logic, and global routing then overflows there.
   if {$previous ne ""} {
@@ -93,3 +77,7 @@ if {$y + 40 > 2894.56} {
 
 # The macro west channel carries only the routes to the macros' west pins.
 blockage 1110.0 5.44 $sram_x 2894.56 1
+
+# Keep-out: no rows within 5 um of a macro. Cutting rows, unlike a placement blockage, also keeps the tap cells out,
+# and it takes whole rows, where a blockage edge inside a row fails the placement check.
+cut_rows -halo_width_x 5.0 -halo_width_y 5.0
