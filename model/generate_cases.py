@@ -100,6 +100,153 @@ def lattice(phi_values, value):
     return towers
 
 
+def core(towers, phi, eta, total):
+    # the total is spread evenly with the remainder at the centre first, so every tower of the cluster is set
+    cells = [(0, 0), (0, -1), (0, 1), (-1, 0), (1, 0), (-1, -1), (-1, 1), (1, -1), (1, 1)]
+    cells = [(dp, de) for dp, de in cells if 0 <= eta + de < model.ETA_TOWERS]
+    values = [total // len(cells)] * len(cells)
+    for i in range(total % len(cells)):
+        values[i] += 1
+    for (dp, de), value in zip(cells, values):
+        add_tower(towers, phi + dp, eta + de, value)
+
+
+def core_limit(eta):
+    if eta in (0, model.ETA_TOWERS - 1):
+        return 42
+    return 63
+
+
+def core_position(phi, eta):
+    # a core on the top row has towers in two rows only, so its maximum is one row lower
+    return model.position(phi, min(eta, model.ETA_TOWERS - 2))
+
+
+def core_sites(first_column, flip, shift):
+    # columns 3 apart touch only where their rows are staggered by 2, and the last column is 4 from the first
+    sites = []
+    for n in range(5):
+        column = (first_column + 3 * n) % model.PHI_COLUMNS
+        first_eta = 1 - shift + 2 * ((n + flip) % 2)
+        for eta in range(first_eta, model.ETA_TOWERS, 4):
+            sites.append((column, eta))
+    return sites
+
+
+def apart(first, second):
+    # clusters may touch only where they are offset by at least two towers along the contact
+    phi_distance = abs(first[0] - second[0]) % model.PHI_COLUMNS
+    phi_distance = min(phi_distance, model.PHI_COLUMNS - phi_distance)
+    eta_distance = abs(first[1] - second[1])
+    return max(phi_distance, eta_distance) >= 4 or (max(phi_distance, eta_distance) == 3 and min(phi_distance, eta_distance) >= 2)
+
+
+def scattered_sites(rng):
+    # a column pair takes one eta offset, so any of its four block pairs can hold a core, each in either column
+    sites = []
+    for k in range(model.PARTITIONS):
+        for column_pair in rng.choice(([0], [1], [0, 1])):
+            offset = rng.randrange(4)
+            split = rng.randrange(5)
+            if rng.random() < 0.5:
+                columns = [int(quarter < split) for quarter in range(4)]
+            else:
+                columns = [rng.randrange(2) for quarter in range(4)]
+            for quarter in rng.sample(range(4), rng.randrange(2, 5)):
+                phi = model.COLUMNS_PER_PARTITION * k + 2 * column_pair + columns[quarter]
+                sites.append((phi, 4 * quarter + offset))
+
+    kept = []
+    for site in rng.sample(sites, len(sites)):
+        if all(apart(site, other) for other in kept):
+            kept.append(site)
+    return kept
+
+
+def all_candidates(towers, thresholds):
+    found = []
+    for k in range(model.PARTITIONS):
+        blocks = model.block_candidates(model.partition_columns(towers, k), k, thresholds[k])
+        found.extend(candidate for candidate in blocks if candidate != model.EMPTY)
+    return sorted(found)
+
+
+def tie_grid(rng, layout, thresholds, equal, higher, lower, partitions=range(model.PARTITIONS)):
+    for _ in range(200):
+        tie = rng.randrange(32, 64)
+        places = layout()
+        rng.shuffle(places)
+        inside = [site for site in places if site[0] // model.COLUMNS_PER_PARTITION in partitions]
+        equal_places = [site for site in inside if core_limit(site[1]) >= tie][:equal]
+        others = [site for site in places if site not in equal_places]
+        if rng.random() < 0.5:
+            others.sort(key=lambda site: site not in inside)
+        higher_places = [site for site in others if core_limit(site[1]) > tie][:higher]
+        lower_places = [site for site in others if site not in higher_places][:lower]
+        if len(equal_places) < equal or len(higher_places) < higher or len(lower_places) < lower:
+            continue
+
+        totals = [(site, tie) for site in equal_places]
+        for site in higher_places:
+            totals.append((site, rng.randrange(tie + 1, core_limit(site[1]) + 1)))
+        for site in lower_places:
+            floor = thresholds[site[0] // model.COLUMNS_PER_PARTITION] + 1
+            totals.append((site, rng.randrange(floor, tie)))
+
+        towers = placed_grid(totals, thresholds)
+        if towers:
+            return towers
+    raise RuntimeError(f"no grid of {equal} equal cores found")
+
+
+def ordered_pair_grid(rng, thresholds, partition, column_pair, quarters, third_higher):
+    # in the first partition the core of the higher block pair has the lower position, in the next one it has the higher
+    for _ in range(200):
+        partitions = [partition, (partition + 1) % model.PARTITIONS]
+        orders = [(1, 0), rng.choice(((0, 0), (0, 1), (1, 1)))]
+        offset = rng.randrange(4)
+        pairs = []
+        for step, (k, order) in enumerate(zip(partitions, orders)):
+            pair = []
+            for quarter, column in zip(quarters, order):
+                phi = model.COLUMNS_PER_PARTITION * k + 2 * column_pair + column
+                # rows staggered by 2 keep the two partitions' cores apart
+                pair.append((phi, 4 * quarter + (offset + 2 * step) % 4))
+            pairs.append(pair)
+
+        limit = min(core_limit(eta) for pair in pairs for phi, eta in pair)
+        ties = [rng.randrange(32, limit + 1)]
+        ties.append(ties[0] if rng.random() < 0.5 else rng.randrange(32, limit + 1))
+        totals = [(site, tie) for pair, tie in zip(pairs, ties) for site in pair]
+
+        # a third core in the other column pair changes the path of the pair through the sort
+        for k, tie in zip(partitions, ties):
+            phi = model.COLUMNS_PER_PARTITION * k + 2 * (1 - column_pair) + rng.randrange(2)
+            eta = rng.randrange(1, model.ETA_TOWERS - 1)
+            if not all(apart((phi, eta), site) for site, total in totals):
+                continue
+            if third_higher and tie < 63:
+                totals.append(((phi, eta), rng.randrange(tie + 1, 64)))
+            else:
+                totals.append(((phi, eta), rng.randrange(thresholds[k] + 1, tie)))
+
+        towers = placed_grid(totals, thresholds)
+        if towers:
+            return towers
+    raise RuntimeError(f"no grid of ordered pairs in block pairs {quarters} found")
+
+
+def placed_grid(totals, thresholds):
+    # a placement counts only when the cores, and nothing else, are candidates
+    towers = empty_towers()
+    for (phi, eta), total in totals:
+        core(towers, phi, eta, total)
+    intended = sorted((total, core_position(phi, eta)) for (phi, eta), total in totals)
+    if all_candidates(towers, thresholds) == intended:
+        return towers
+    return None
+
+
 # cases
 
 def workload_case():
@@ -365,6 +512,59 @@ def ties_case():
     return config, stream.lanes
 
 
+def ties_high_case():
+    rng = random.Random(17009)
+    config = model.Config(seed_threshold=[20, 14, 24, 17], accept_latency=100)
+    thresholds = config.seed_threshold
+    stream = Stream(0x700)
+
+    # each two block pairs of a column pair, in both orders of position
+    for number in range(24):
+        quarters = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)][number % 6]
+        stream.grid(ordered_pair_grid(rng, thresholds, number % 4, number // 6 % 2, quarters, number < 12))
+
+    # cores on columns 3 apart, where one partition has a site in each of its eight block pairs
+    for number in range(45):
+        sites = core_sites(number % 16, number // 16 % 2, number // 2 % 2)
+        counts = [sum(1 for phi, eta in sites if phi // model.COLUMNS_PER_PARTITION == k) for k in range(model.PARTITIONS)]
+        dense = counts.index(8)
+        higher = rng.choice((0, 0, 1, 2))
+        lower = rng.choice((0, 0, 1, 2, 3))
+
+        def layout():
+            return list(sites)
+
+        if number % 3 == 0:
+            towers = tie_grid(rng, layout, thresholds, rng.randrange(2, 9), higher, lower, [dense])
+        elif number % 3 == 1:
+            pair = [dense - dense % 2, dense - dense % 2 + 1]
+            towers = tie_grid(rng, layout, thresholds, rng.randrange(9, 13), 0, lower, pair)
+        else:
+            towers = tie_grid(rng, layout, thresholds, rng.randrange(9, 13), rng.choice((0, 0, 1)), lower)
+        stream.grid(towers)
+
+    # scattered cores, in one partition, in a pair of partitions and over the grid
+    def scattered():
+        return scattered_sites(rng)
+
+    for number in range(81):
+        higher = rng.choice((0, 0, 1, 2))
+        lower = rng.choice((0, 0, 1, 2, 3))
+        style = number % 6
+        if style == 0:
+            towers = tie_grid(rng, scattered, thresholds, rng.randrange(9, 12), 0, rng.randrange(2))
+        elif style == 1:
+            pair = [2 * (number // 6 % 2), 2 * (number // 6 % 2) + 1]
+            towers = tie_grid(rng, scattered, thresholds, rng.randrange(2, 7), higher, lower, pair)
+        elif style in (2, 3):
+            partition = [number // 2 % model.PARTITIONS]
+            towers = tie_grid(rng, scattered, thresholds, rng.randrange(2, 5), higher, lower, partition)
+        else:
+            towers = tie_grid(rng, scattered, thresholds, rng.randrange(2, 9), higher, lower)
+        stream.grid(towers)
+    return config, stream.lanes
+
+
 def invalid_lanes_case():
     rng = random.Random(17007)
     config = model.Config(seed_threshold=[4, 4, 4, 4], accept_latency=100)
@@ -464,6 +664,7 @@ CASES = [
     ("masks", masks_case, "towers masked in one sector only, each grid sent in both sectors, mask set from the lowest valid lane"),
     ("threshold", threshold_case, "peaks one below, equal to and one above thresholds 0 9 30 62"),
     ("ties", ties_case, "equal sums across partitions, lattices with a maximum in every 2x2 block"),
+    ("ties_high", ties_high_case, "2 to 12 separated cores of one sum from 32 to 63, within one partition and across, with higher and lower ones"),
     ("invalid_lanes", invalid_lanes_case, "single lanes, every other lane and all lanes invalid with data on them"),
     ("alignment", alignment_case, "lanes disagreeing in sector or in each crossing bit, invalid lanes that disagree"),
 ]

@@ -227,6 +227,28 @@ def test_ten_equal_sums():
     assert result.candidates == [(3, place) for place in expected]
 
 
+def test_ten_equal_high_sums():
+    towers = empty_towers()
+    cores = [(0, 1, 3), (10, 5, 5)]
+    for phi, eta in ((0, 9), (2, 5), (2, 13), (4, 1), (6, 5), (6, 13), (8, 9), (12, 1), (14, 5), (14, 13)):
+        cores.append((phi, eta, 4))
+    for phi, eta, value in cores:
+        for dp in (-1, 0, 1):
+            for de in (-1, 0, 1):
+                towers[(phi + dp) % 16][eta + de] = value
+    windows = model.grid_windows(towers)
+    assert windows[10][5] == 45
+    assert windows[0][1] == 27
+    assert windows[6][13] == 36
+    assert windows[12][5] == 27
+    assert windows[1][5] == 24
+
+    # seven of the ten cores of 36 fit behind the 45, taken in order of position
+    expected = [(45, 0xA5)] + [(36, place) for place in (0x09, 0x25, 0x2D, 0x41, 0x65, 0x6D, 0x89)]
+    for candidates in (16, 8):
+        assert run(towers, [20, 20, 20, 20], candidates=candidates).candidates == expected
+
+
 # candidates parameter
 
 def lattice():

@@ -162,9 +162,10 @@ module jet_trigger_tb;
   logic [5:0] expected_fail_bits = '0;
 
   // test vectors
-  string case_names [8] = '{"workload", "seam", "plateau", "masks", "threshold", "ties", "invalid_lanes", "alignment"};
+  string case_names [9] = '{"workload", "seam", "plateau", "masks", "threshold", "ties", "invalid_lanes", "alignment",
+                            "ties_high"};
   localparam int WORKLOAD = 0;
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   logic [991:0] case_grids [CASES][$];
   logic [127:0] case_lists [CASES][$];
   bit case_alignment [CASES][$];
