@@ -2,7 +2,8 @@ finder-5: partition with repair margins of 50% and renamed scan enable nets
 ===========================================================================
 
 Commit fc60f55, to GDS, then ``signoff run signoff/jet_finder.toml`` whole. Every check passed but ``record``, which
-needs a first row in runs/signoff.csv; that row is written by a run with ``--record``.
+needs a first row in runs/signoff.csv. A second whole run of the same database with ``--record`` wrote that row and ended
+``SIGNOFF PASS jet_finder: 27 passed``, with the same figures.
 
 ::
 

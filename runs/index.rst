@@ -11,7 +11,7 @@ Run       Level        From              Stage reached        WNS (ns)  TNS (ns)
 finder-2  jet_finder   before 2d99c37    routed, sign-off     +1.289    0         +0.059     0           0    223,374 um2    cell count far above the estimate
 finder-3  jet_finder   078d0c4           routed, sign-off     +1.339    0         +0.047     0           0    196,004 um2    repair margins for slew
 finder-4  jet_finder   2aeb9bf and tree  GDS, whole sign-off  +0.871    0         +0.050     0           0    196,210 um2    DRC, LVS clean; tree net names
-finder-5  jet_finder   fc60f55           GDS, whole sign-off  +1.604    0         +0.044     0           0    198,492 um2    all checks pass but record
+finder-5  jet_finder   fc60f55           GDS, whole sign-off  +1.604    0         +0.044     0           0    198,492 um2    SIGNOFF PASS with --record
 top-1     jet_trigger  2aeb9bf and tree  placement, flow      +1.530    0         +0.379     see record  \-   3,602,930 um2  scan enable tree; route overflow
 ========  ===========  ================  ===================  ========  ========  =========  ==========  ===  =============  =================================
 

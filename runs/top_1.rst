@@ -23,7 +23,8 @@ A trial global route of the placed database for the congestion map stopped with:
 
 Its congestion report, summed by region of the floorplan, puts nearly all the overflow in the SRAM column (about
 2.56 million units, with usage at the counter's limit), then the macro west channel (65,661), the partition column
-(18,064), the input band (8,932) and the merge band (541). A usage at the counter's limit points at a net or blockage
-fault over the macros rather than plain crowding, and it has not been diagnosed yet. The input band, output corridor and
+(18,064), the input band (8,932) and the merge band (541). A usage at the counter's limit is not plain crowding. Before the
+tree each clock is one net to thousands of pins, which the router takes as one wire, so the trial route script now leaves
+the clock nets out (flow/layout_image.tcl); the trial has not been repeated with that change. The input band, output corridor and
 macro edges (review findings 3, 5 and 13) are therefore not yet shown free of overflow. The placement was made with the
 partition of 16 candidates and must be repeated with the current partition.

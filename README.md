@@ -7,7 +7,7 @@ and drives the best eight candidates out 17 cycles after the lanes are sampled. 
 buffer of four SRAM macros, from which a trigger accept copies a crossing into a readout FIFO of two SRAM macros. An
 AXI4-Lite slave holds the configuration, and a March C- controller tests all six macros at speed.
 
-![jet_finder partition, routed (run finder-4)](runs/pictures/jet_finder_final.png)
+![jet_finder partition, routed (run finder-5)](runs/pictures/jet_finder_final.png)
 
 The specification is in `doc/`: `specification.rst` (structure, pipeline, clocks, resets, floorplan and budgets),
 `interface.rst` (ports, registers and every behaviour seen at them), `design_review.rst`, `integration.rst`.
@@ -15,16 +15,20 @@ The specification is in `doc/`: `specification.rst` (structure, pipeline, clocks
 ## Status
 
 The design is **not signed off**. Both levels have been placed at 12.475 ns. The partition has been routed to GDS and
-run through the whole `signoff` command; the top level has not been routed yet. What is closed and open:
+is signed off at its own level: the whole `signoff` run gave SIGNOFF PASS (finder-5, commit fc60f55). The top level has
+not been routed yet. What is
+closed and open:
 
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete |
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels |
-| partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-4) |
-| partition whole `signoff` run | FAIL: electrical (slew after antenna diodes), and checks that read the final netlist, which failed on a name clash of the scan enable tree (fixed for the next run) |
-| top placed on the planned floorplan | done (run top-1), WNS +1.53 ns at ss after placement |
+| partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
+| partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
+| partition at the top, flat | the partition is signed off alone only; flat timing and the top's use of its views are open |
+| top placed on the planned floorplan | done (run top-1, with the earlier 16-candidate partition), WNS +1.53 ns at ss after placement |
+| top global route | open: the trial global route of top-1 stopped with GRT-0228, taken to come from the unbuffered clock nets; not yet repeated |
 | top clock tree, routing, GDS, whole `signoff` run | open |
 | flat timing, insertion and skew, SRAM slack table, scan shift simulation, four-state simulation, IR split | open; the project's own scripts for these are not written yet |
 | RTL freeze | not declared |
@@ -35,17 +39,17 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`. Commit
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | met at placement at both levels; partition routed setup slack +0.87 ns at ss, hold +0.05 ns at ff | finder-4, top-1 |
+| core clock | 80.16 MHz, 12.475 ns | partition routed: setup +1.60 ns at ss, hold +0.044 ns at ff; top placed: setup +1.53 ns | finder-5, top-1 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,126 cycles | bench `mbist` |
-| partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,006 placed, at `CANDIDATES` = 8 | finder-3 |
+| partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,074 placed, at `CANDIDATES` = 8 (27,915 at 16) | finder-5, finder-2 |
 | top cells | about 14,000 (estimate) | 25,284 synthesized without the partitions | CI black-box synthesis |
-| partition utilization | 50% | 50% at the floorplan, 51.6% placed, 56% routed | finder-3, finder-1 |
-| partition routing layers | met1 to met4 | met1 to met4 | finder-4 |
-| static IR drop | 1% partition, 2% top | partition 0.0075% from its met4 pins; top not run | finder-3 |
-| scan | 20 chains, at most 1,500 flops | partition 4 chains, longest 792; top chains not yet counted | finder-1 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | partition alone 2.45 ns latency, 0.15 ns skew; flat not run | finder-3 |
+| partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
+| partition routing layers | met1 to met4 | met1 to met4 | finder-5 |
+| static IR drop | 1% partition, 2% top | partition 0.0074% from its met4 pins; top not run | finder-5 |
+| scan | 20 chains, at most 1,500 flops | partition 4 chains, 2,783 flops, longest 696; top chains not yet counted | floorplan check on finder-5 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | partition alone 2.47 ns latency, 0.17 ns skew; flat not run | finder-5 |
 | SRAM macro slack | 1.0 ns setup in func | not measured | open |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc check passes at both levels (early run) | CI |
 
