@@ -5,14 +5,14 @@ Each row is one run of the flow. Slack figures are at ss_100C_1v60 (setup) and f
 specified uncertainty. Rows marked sign-off come from the ``signoff`` command on the final database; the others come from
 the flow's own reports at the stage named. A record of each run that decided something follows the table.
 
-========  ===========  ================  ===================  ========  ========  =========  ==========  ===  =============  =================================
-Run       Level        From              Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC  Cell area      Decided
-========  ===========  ================  ===================  ========  ========  =========  ==========  ===  =============  =================================
-finder-2  jet_finder   before 2d99c37    routed, sign-off     +1.289    0         +0.059     0           0    223,374 um2    cell count far above the estimate
-finder-3  jet_finder   078d0c4           routed, sign-off     +1.339    0         +0.047     0           0    196,004 um2    repair margins for slew
-finder-4  jet_finder   2aeb9bf and tree  GDS, whole sign-off  +0.871    0         +0.050     0           0    196,210 um2    DRC, LVS clean; tree net names
-finder-5  jet_finder   fc60f55           GDS, whole sign-off  +1.604    0         +0.044     0           0    198,492 um2    SIGNOFF PASS with --record
-top-1     jet_trigger  2aeb9bf and tree  placement, flow      +1.530    0         +0.379     see record  \-   3,602,930 um2  scan enable tree; route overflow
-========  ===========  ================  ===================  ========  ========  =========  ==========  ===  =============  =================================
+========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
+Run       Level        From              Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area      Decided
+========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
+finder-2  jet_finder   before 2d99c37    routed, sign-off     +1.289    0         +0.059     0         0    223,374 um2    cell count far above the estimate
+finder-3  jet_finder   078d0c4           routed, sign-off     +1.339    0         +0.047     0         0    196,004 um2    repair margins for slew
+finder-4  jet_finder   2aeb9bf and tree  GDS, whole sign-off  +0.871    0         +0.050     0         0    196,210 um2    DRC, LVS clean; tree net names
+finder-5  jet_finder   fc60f55           GDS, whole sign-off  +1.604    0         +0.044     0         0    198,492 um2    SIGNOFF PASS with --record
+top-1     jet_trigger  fc60f55           placement, flow      +1.830    0         +0.279     115,000   \-   3,379,801 um2  input band overflows at global route
+========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
 Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst.

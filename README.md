@@ -27,8 +27,8 @@ closed and open:
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
 | partition at the top, flat | the partition is signed off alone only; flat timing and the top's use of its views are open |
-| top placed on the planned floorplan | done (run top-1, with the earlier 16-candidate partition), WNS +1.53 ns at ss after placement |
-| top global route | open: the trial global route of top-1 stopped with GRT-0228, taken to come from the unbuffered clock nets; not yet repeated |
+| top placed on the planned floorplan | done (run top-1, with the earlier 16-candidate partition), WNS +1.83 ns at ss after placement |
+| top global route | open: the trial global route of top-1 has about 115,000 overflows, mostly in the input band and merge band |
 | top clock tree, routing, GDS, whole `signoff` run | open |
 | flat timing, insertion and skew, SRAM slack table, scan shift simulation, four-state simulation, IR split | open; the project's own scripts for these are not written yet |
 | RTL freeze | not declared |
@@ -39,12 +39,12 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`. Commit
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition routed: setup +1.60 ns at ss, hold +0.044 ns at ff; top placed: setup +1.53 ns | finder-5, top-1 |
+| core clock | 80.16 MHz, 12.475 ns | partition routed: setup +1.60 ns at ss, hold +0.044 ns at ff; top placed: setup +1.83 ns | finder-5, top-1 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,126 cycles | bench `mbist` |
 | partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,074 placed, at `CANDIDATES` = 8 (27,915 at 16) | finder-5, finder-2 |
-| top cells | about 14,000 (estimate) | 25,284 synthesized without the partitions | CI black-box synthesis |
+| top cells | about 14,000 (estimate) | 25,284 synthesized without the partitions, 35,524 placed | CI black-box synthesis, top-1 |
 | partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
 | partition routing layers | met1 to met4 | met1 to met4 | finder-5 |
 | static IR drop | 1% partition, 2% top | partition 0.0074% from its met4 pins; top not run | finder-5 |
