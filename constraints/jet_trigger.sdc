@@ -66,7 +66,7 @@ if {$mode eq "shift"} {
 }
 
 # The SRAM input tables end at 0.04 ns, which no driver meets at the slow corner. The flow's copy of their Liberty
-# drops that pin limit, and this one holds every pin instead.
+# drops that pin limit. OpenSTA takes no limit on a pin, so this one holds every pin of the design.
 set_max_transition 0.6 [current_design]
 
 # ports
