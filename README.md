@@ -24,6 +24,7 @@ closed and open:
 | specification, interface, review table | written; second review cases entered |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete |
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels |
+| mutants | bars met at both levels; one survivor in the partition's draw (a tie compare in the sort, still alive after the `ties_high` vectors) and nine in the top's draw await better tests |
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
 | partition at the top, flat | the partition is signed off alone only; flat timing and the top's use of its views are open |
@@ -32,6 +33,7 @@ closed and open:
 | top clock tree, routing, GDS, whole `signoff` run | open |
 | flat timing, insertion and skew, SRAM slack table, scan shift simulation, four-state simulation, IR split | open; the project's own scripts for these are not written yet |
 | RTL freeze | not declared |
+| open items | listed in `signoff/pending` with their figures |
 
 ## Targets against results
 
