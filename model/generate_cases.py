@@ -112,6 +112,7 @@ def core(towers, phi, eta, total):
 
 
 def core_limit(eta):
+    # six towers on the first and last rows
     if eta in (0, model.ETA_TOWERS - 1):
         return 42
     return 63
@@ -138,7 +139,9 @@ def apart(first, second):
     phi_distance = abs(first[0] - second[0]) % model.PHI_COLUMNS
     phi_distance = min(phi_distance, model.PHI_COLUMNS - phi_distance)
     eta_distance = abs(first[1] - second[1])
-    return max(phi_distance, eta_distance) >= 4 or (max(phi_distance, eta_distance) == 3 and min(phi_distance, eta_distance) >= 2)
+    far = max(phi_distance, eta_distance)
+    near = min(phi_distance, eta_distance)
+    return far >= 4 or (far == 3 and near >= 2)
 
 
 def scattered_sites(rng):
@@ -148,6 +151,8 @@ def scattered_sites(rng):
         for column_pair in rng.choice(([0], [1], [0, 1])):
             offset = rng.randrange(4)
             split = rng.randrange(5)
+
+            # stepping from the right column to the left puts the lower block pairs at the higher positions
             if rng.random() < 0.5:
                 columns = [int(quarter < split) for quarter in range(4)]
             else:
@@ -171,15 +176,18 @@ def all_candidates(towers, thresholds):
     return sorted(found)
 
 
-def tie_grid(rng, layout, thresholds, equal, higher, lower, partitions=range(model.PARTITIONS)):
-    for _ in range(200):
+def tie_grid(rng, layout, thresholds, equal, higher, lower, partitions=range(model.PARTITIONS), nearby=None):
+    for _ in range(1000):
         tie = rng.randrange(32, 64)
         places = layout()
         rng.shuffle(places)
+
+        # equal cores fill the given partitions first, and the others do so when nearby or for half the grids
         inside = [site for site in places if site[0] // model.COLUMNS_PER_PARTITION in partitions]
-        equal_places = [site for site in inside if core_limit(site[1]) >= tie][:equal]
+        equal_places = [site for site in inside + places if core_limit(site[1]) >= tie]
+        equal_places = list(dict.fromkeys(equal_places))[:equal]
         others = [site for site in places if site not in equal_places]
-        if rng.random() < 0.5:
+        if nearby or (nearby is None and rng.random() < 0.5):
             others.sort(key=lambda site: site not in inside)
         higher_places = [site for site in others if core_limit(site[1]) > tie][:higher]
         lower_places = [site for site in others if site not in higher_places][:lower]
@@ -199,41 +207,44 @@ def tie_grid(rng, layout, thresholds, equal, higher, lower, partitions=range(mod
     raise RuntimeError(f"no grid of {equal} equal cores found")
 
 
-def ordered_pair_grid(rng, thresholds, partition, column_pair, quarters, third_higher):
-    # in the first partition the core of the higher block pair has the lower position, in the next one it has the higher
-    for _ in range(200):
+def column_grid(rng, thresholds, partition, column_pair, quarters, orders, third):
+    # two neighbouring partitions hold equal cores in the given block pairs of one column pair, in the given columns
+    for _ in range(1000):
         partitions = [partition, (partition + 1) % model.PARTITIONS]
-        orders = [(1, 0), rng.choice(((0, 0), (0, 1), (1, 1)))]
         offset = rng.randrange(4)
-        pairs = []
+        groups = []
         for step, (k, order) in enumerate(zip(partitions, orders)):
-            pair = []
+            group = []
             for quarter, column in zip(quarters, order):
                 phi = model.COLUMNS_PER_PARTITION * k + 2 * column_pair + column
                 # rows staggered by 2 keep the two partitions' cores apart
-                pair.append((phi, 4 * quarter + (offset + 2 * step) % 4))
-            pairs.append(pair)
+                group.append((phi, 4 * quarter + (offset + 2 * step) % 4))
+            groups.append(group)
 
-        limit = min(core_limit(eta) for pair in pairs for phi, eta in pair)
+        limit = min(core_limit(eta) for group in groups for phi, eta in group)
         ties = [rng.randrange(32, limit + 1)]
         ties.append(ties[0] if rng.random() < 0.5 else rng.randrange(32, limit + 1))
-        totals = [(site, tie) for pair, tie in zip(pairs, ties) for site in pair]
+        totals = [(site, tie) for group, tie in zip(groups, ties) for site in group]
 
-        # a third core in the other column pair changes the path of the pair through the sort
+        # a third core in the other column pair changes the path of the others through the sort
         for k, tie in zip(partitions, ties):
-            phi = model.COLUMNS_PER_PARTITION * k + 2 * (1 - column_pair) + rng.randrange(2)
-            eta = rng.randrange(1, model.ETA_TOWERS - 1)
-            if not all(apart((phi, eta), site) for site, total in totals):
+            choices = [(model.COLUMNS_PER_PARTITION * k + 2 * (1 - column_pair) + column, eta)
+                       for column in range(2) for eta in range(1, model.ETA_TOWERS - 1)]
+            choices = [site for site in choices if all(apart(site, other) for other, total in totals)]
+            if not choices:
                 continue
-            if third_higher and tie < 63:
+            phi, eta = rng.choice(choices)
+            if third == "higher" and tie < 63:
                 totals.append(((phi, eta), rng.randrange(tie + 1, 64)))
+            elif third == "equal":
+                totals.append(((phi, eta), tie))
             else:
                 totals.append(((phi, eta), rng.randrange(thresholds[k] + 1, tie)))
 
         towers = placed_grid(totals, thresholds)
         if towers:
             return towers
-    raise RuntimeError(f"no grid of ordered pairs in block pairs {quarters} found")
+    raise RuntimeError(f"no grid with cores in block pairs {quarters} found")
 
 
 def placed_grid(totals, thresholds):
@@ -518,36 +529,44 @@ def ties_high_case():
     thresholds = config.seed_threshold
     stream = Stream(0x700)
 
-    # each two block pairs of a column pair, in both orders of position
+    # each pair of block pairs in a column pair, in both orders of position
     for number in range(24):
         quarters = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)][number % 6]
-        stream.grid(ordered_pair_grid(rng, thresholds, number % 4, number // 6 % 2, quarters, number < 12))
+        orders = [(1, 0), rng.choice(((0, 0), (0, 1), (1, 1)))]
+        third = "higher" if number < 12 else "lower"
+        stream.grid(column_grid(rng, thresholds, number % 4, number // 6 % 2, quarters, orders, third))
+
+    # a full column pair in each choice of columns, which sets the order of positions
+    for number in range(16):
+        orders = [[(pattern >> quarter) & 1 for quarter in range(4)] for pattern in (number, 15 - number)]
+        third = ["equal", "higher", "lower", "equal"][number % 4]
+        stream.grid(column_grid(rng, thresholds, number // 2 % 4, number % 2, (0, 1, 2, 3), orders, third))
 
     # cores on columns 3 apart, where one partition has a site in each of its eight block pairs
     for number in range(45):
         sites = core_sites(number % 16, number // 16 % 2, number // 2 % 2)
-        counts = [sum(1 for phi, eta in sites if phi // model.COLUMNS_PER_PARTITION == k) for k in range(model.PARTITIONS)]
-        dense = counts.index(8)
-        higher = rng.choice((0, 0, 1, 2))
-        lower = rng.choice((0, 0, 1, 2, 3))
+        partitions = [phi // model.COLUMNS_PER_PARTITION for phi, eta in sites]
+        dense = max(set(partitions), key=partitions.count)
 
         def layout():
             return list(sites)
 
         if number % 3 == 0:
-            towers = tie_grid(rng, layout, thresholds, rng.randrange(2, 9), higher, lower, [dense])
-        elif number % 3 == 1:
-            pair = [dense - dense % 2, dense - dense % 2 + 1]
-            towers = tie_grid(rng, layout, thresholds, rng.randrange(9, 13), 0, lower, pair)
+            equal = rng.randrange(2, 9)
+            higher = rng.randrange(9 - equal)
+            towers = tie_grid(rng, layout, thresholds, equal, higher, 8 - equal - higher, [dense], True)
         else:
-            towers = tie_grid(rng, layout, thresholds, rng.randrange(9, 13), rng.choice((0, 0, 1)), lower)
+            pair = [dense - dense % 2, dense - dense % 2 + 1]
+            lower = rng.choice((0, 0, 1, 2, 3))
+            towers = tie_grid(rng, layout, thresholds, rng.randrange(9, 13), rng.choice((0, 0, 1)), lower,
+                              pair if number % 3 == 1 else [dense])
         stream.grid(towers)
 
     # scattered cores, in one partition, in a pair of partitions and over the grid
     def scattered():
         return scattered_sites(rng)
 
-    for number in range(81):
+    for number in range(65):
         higher = rng.choice((0, 0, 1, 2))
         lower = rng.choice((0, 0, 1, 2, 3))
         style = number % 6
@@ -664,7 +683,7 @@ CASES = [
     ("masks", masks_case, "towers masked in one sector only, each grid sent in both sectors, mask set from the lowest valid lane"),
     ("threshold", threshold_case, "peaks one below, equal to and one above thresholds 0 9 30 62"),
     ("ties", ties_case, "equal sums across partitions, lattices with a maximum in every 2x2 block"),
-    ("ties_high", ties_high_case, "2 to 12 separated cores of one sum from 32 to 63, within one partition and across, with higher and lower ones"),
+    ("ties_high", ties_high_case, "2 to 12 cores of one sum from 32 to 63, in one partition and across, with higher and lower ones"),
     ("invalid_lanes", invalid_lanes_case, "single lanes, every other lane and all lanes invalid with data on them"),
     ("alignment", alignment_case, "lanes disagreeing in sector or in each crossing bit, invalid lanes that disagree"),
 ]
