@@ -24,7 +24,7 @@ closed and open:
 | specification, interface, review table | written; second review cases entered |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete |
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels |
-| mutants | bars met at both levels; one survivor in the partition's draw (a tie compare in the sort, still alive after the `ties_high` vectors) and nine in the top's draw await better tests |
+| mutants | bars met at both levels; no survivor in the partition's draw since the `ties_high` vectors; nine in the top's draw await better tests |
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
 | partition at the top, flat | the partition is signed off alone only; flat timing and the top's use of its views are open |
