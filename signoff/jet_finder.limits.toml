@@ -26,3 +26,7 @@ uncertainty_ns = [0.05, 0.37]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.37]
+
+[[goal]]
+figure = "die_area_um2"
+max = 368514

@@ -76,3 +76,7 @@ max = 19
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 5999
+
+[[goal]]
+figure = "die_area_um2"
+max = 5800000
