@@ -31,7 +31,7 @@ synth_inputs = $(config) $(rtl_$(LEVEL)) $(views_$(LEVEL)) $(wildcard constraint
 floorplan_inputs = $(config) flow/scan_swap.tcl $(wildcard $(addprefix flow/$(LEVEL)/,outline.tcl macros.tcl pdn.tcl))
 place_inputs = $(config) flow/scan_stitch.tcl flow/padding.tcl $(wildcard flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/mask_words.tcl flow/$(LEVEL)/mask_words_release.tcl)
 cts_inputs = $(config) flow/post_cts.tcl flow/padding.tcl $(wildcard constraints/$(LEVEL)*.sdc flow/$(LEVEL)/clock_*.tcl)
-route_inputs = $(config) $(wildcard flow/$(LEVEL)/global_route.tcl)
+route_inputs = $(config) $(wildcard flow/$(LEVEL)/global_route.tcl flow/$(LEVEL)/antennas.tcl)
 finish_inputs = $(config)
 
 # A stage runs again when the content of its inputs or of the stage before it changes. Its stamp holds that hash.

@@ -257,26 +257,58 @@ Channels
 Clock tree
 ----------
 
-The root (the clock mux and the phase register) sits at the southwest corner beside the ``clk`` pin and is locked
-there, because the tree builder otherwise moves the driver of a clock net to the middle of its sinks. A trunk of four
-``clkbuf_16`` runs east along the south edge to the merge band and north up the merge band to mid height, in legs of
-about 700 um. The tree builder grows the register tree from the end of the trunk. Three kinds of clock pin are taken off
-the net before the tree is built and hung on it afterwards, because the tree builder puts every pin that is not a flop
-on a macro tree of its own and balanced that tree several nanoseconds away from the flops:
+The clock enters at the southwest corner, and the registers lie in three columns (the input band, the merge band and
+the SRAM channels) with the four partitions between the first two, so a tree grown from the middle of the die by the
+tree builder alone cannot meet the insertion and skew limits. In run top-7 it gave registers between 5.13 and 6.58 ns
+at ss, and 7.04 ns behind a gate. The distribution is therefore built by the flow's clock scripts, before and after the
+tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows only the leaf trees below the taps.
 
-* each SRAM clock pin joins the leaf net of the nearest register that captures the same port's read data, so macro and
-  capture register share a leaf buffer;
-* each partition's clock pin hangs behind a ``clkbuf_16`` of its own, placed beside the driver of the tree net whose
-  arrival, with the buffer and its wire, comes closest to the mean arrival at the top's registers less the clock tree
-  path of the partition's timing view, so that the long wire to the partition does not slow the tree above it;
-* the ``axi_clk`` divider stands beside the last trunk buffer and takes that buffer's input.
+``clk``
+  The root (the clock mux) is locked beside the ``clk`` pin. Three trunk buffers run east along the south edge to the
+  merge band and north to the middle of the die. There four row hubs each drive one leg to the middle of a row (a row
+  is the height of one partition, split halfway across the channels). In each row a branch buffer drives each
+  partition's clock pin directly, and one branch buffer for each column drives the leg to that column's taps. A
+  register joins its nearest tap, a tap holds at most 300 registers (larger groups are split by height), and each tap
+  buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
+  1.1 mm on met3 to met5.
 
-Every clock gate but the divider is moved to the middle of its registers before the tree is built, and the tree builder
-takes the gates as plain sinks. Left beside its enable logic, one gate drove an 816 um unbuffered wire, and with the
-gates' own trees balanced the builder put a 3 ns chain of delay buffers ahead of the ``axi_clk`` registers (run top-7).
+``axi_clk``
+  The divider stands at the root beside the mux. Its output runs through a buffer beside it and two more up the input
+  band to its middle, where a hub for each row drives the row's mask word and threshold gates, and a branch of two
+  buffers crosses the partition column to the accept latency gate beside its registers. Every gate is the largest
+  gate cell and drives its registers without a tree. The ungated ``axi_clk`` registers hang on taps of their own.
 
-Insertion is at most 6.0 ns from the ``clk`` pin to every flop and macro, and skew at most 0.7 ns across both levels,
-both measured on the flat design.
+SRAM clock pins
+  Each SRAM clock pin joins the leaf net of the nearest register that captures the same port's read data, so macro and
+  capture register share a leaf buffer.
+
+Leaf balancing
+  The leaves differ because the tap trees, the gates and the partitions' own trees differ in depth. After the tree is
+  built, every net that clocks registers directly is a leaf group, and each partition pin is a group whose arrival
+  counts the partition's own tree. A group more than 0.15 ns earlier than the target gets a clock delay cell
+  (``clkdlybuf4s15``, ``s25``, ``s50`` or ``clkbuf_2``) ahead of its driver, in up to four rounds. The target is the
+  latest group, at most 5.2 ns. No leaf net drives both registers and a gate or buffer, so a delay never counts
+  twice.
+
+Latency budget
+  Arrivals at ss with the 5% late derate and placement parasitics, from the clk pin. The partition's own tree is the
+  clock tree path of its signed-off slow view (1.58 to 1.74 ns, run finder-5).
+
+  ==============================  ===============  ================================================================
+  Point                           Arrival (ns)     Note
+  ==============================  ===============  ================================================================
+  clock mux output                0.46
+  third trunk buffer              2.2              about 0.55 ns a stage with a 0.7 to 1.0 mm leg
+  row hubs                        2.6 to 2.8       near rows 0.15 ns earlier than far rows
+  partition clock pins            3.0 to 3.3       a branch buffer and its leg
+  tap buffers                     3.6 to 4.1       input band taps latest, after a 0.9 mm leg
+  leaves below a tap              at most 1.2 ns   three to four levels of the tree builder's tree
+  leaf target                     at most 5.2      partition registers at pin plus 1.58 to 1.74
+  ==============================  ===============  ================================================================
+
+  The limit is 6.0 ns. Routing added about 0.5 ns to the tree in run top-7, which leaves about 0.3 ns. The skew limit of
+  0.7 ns covers the groups' spread after balancing (0.3 ns), the spread inside each group and inside the partition
+  (0.16 ns), and routing.
 
 A read capture register may be clocked earlier than its macro only by as much as its half-cycle slack allows.
 

@@ -1,4 +1,4 @@
-global late_clock_pins root_net_name divider_net_name
+global late_clock_pins
 set block [ord::get_db_block]
 
 proc centre_of {inst} {
@@ -34,9 +34,6 @@ proc registers_behind {net driver} {
 foreach entry $late_clock_pins {
   lassign $entry inst_name pin
   set inst [$block findInst $inst_name]
-  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-    continue
-  }
   set port [string index $pin end]
   set pin_box [[$inst findITerm $pin] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -64,138 +61,181 @@ foreach entry $late_clock_pins {
   [$inst findITerm $pin] connect $best_net
   puts "clock attach: $inst_name/$pin on [$best_net getName], [ord::dbu_to_microns $best_distance] um from its register"
 }
-estimate_parasitics -placement
 
-# mean arrival at the clk registers of the top
-proc mean_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock==1"] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    set arrival [get_property $pin arrival_max_rise]
-    if {$master eq "jet_finder" || [string match sky130_sram_* $master] || $arrival eq ""} {
-      continue
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-proc arrival_at {inst_name pin} {
-  return [get_property [get_pins $inst_name/$pin] arrival_max_rise]
-}
-
-# buffer output nets of the clk register tree, each with its arrival and place
-proc tree_nets {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match *clkbuf* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set box [$inst getBBox]
-        lappend found [list [$output getNet] [arrival_at [$inst getName] X] [$box xMin] [$box yMin]]
-        set found [concat $found [tree_nets [$output getNet]]]
-      }
-    }
-  }
-  return $found
-}
-
-# A partition's own tree delay is the clock tree path in its view.
+# A partition's own tree delay is the middle of the clock tree paths in its slow view.
 proc partition_latency {} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[string match *jet_finder* $file]} {
       set text [read [set channel [open $file]]]
       close $channel
-      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency
-      return $latency
+      regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest
+      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest
+      return [expr {($shortest + $longest) / 2}]
     }
   }
   error "clock attach: no slow view of the partition"
 }
+set own_latency [partition_latency]
 
-set root_net [$block findNet $root_net_name]
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_driver [$iterm getInst]
-    set root_box [$root_driver getBBox]
-    set root_arrival [arrival_at [$root_driver getName] [[$iterm getMTerm] getName]]
-    set root_entry [list $root_net $root_arrival [$root_box xMin] [$root_box yMin]]
-  }
-}
-set register_arrival [mean_arrival clk]
-puts "clock attach: mean clk register arrival [format %.3f $register_arrival] ns"
-
-# The divider goes back on the trunk net that it was placed beside. Timing the generated clock while the divider is
-# moved crashed the timer, so its branch is measured once the constraints are read again.
-foreach entry $late_clock_pins {
-  lassign $entry inst_name pin
-  set inst [$block findInst $inst_name]
-  set master [[$inst getMaster] getName]
-  if {[string match *sdlclkp* $master]} {
-    [$inst findITerm $pin] connect [$block findNet $divider_net_name]
-    puts "clock attach: $inst_name/$pin on $divider_net_name"
-  }
-  if {$master ne "jet_finder"} {
-    continue
-  }
-  set own_latency [partition_latency]
-  set target [expr {$register_arrival - $own_latency}]
-
-  # the tree net whose arrival, with a buffer of about 0.45 ns and about 0.6 ns a millimetre of buffered wire, comes
-  # closest to the target
-  set pin_box [[$inst findITerm $pin] getBBox]
-  set best ""
-  set best_error 0
-  foreach candidate [concat [list $root_entry] [tree_nets $root_net]] {
-    lassign $candidate net arrival x y
-    if {$arrival eq "" || [string match clock_partition_net_* [$net getName]]} {
+# Leaf groups: every net that clocks registers directly, with the mean arrival at its registers at ss, and every
+# partition clock pin, whose arrival counts the partition's own tree.
+proc leaf_groups {own_latency} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match sky130_sram_* $master] || $arrival eq ""} {
       continue
     }
-    set distance [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
-    set error [expr {abs($arrival + 0.45 + 0.0006 * $distance - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_x $x
-      set best_y $y
+    if {$master eq "jet_finder"} {
+      set arrival [expr {$arrival + $own_latency}]
     }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend arrivals $net $arrival
   }
-
-  # A buffer beside the chosen net's driver takes the long wire to the partition. Hung on the net directly, that wire
-  # slowed the whole tree below it, and the top's registers came 0.75 ns later than the target had assumed.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
-    clock_partition_buffer_[$inst getName]]
-  set partition_net [odb::dbNet_create $block clock_partition_net_[$inst getName]]
-  $partition_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $partition_net
-  [$inst findITerm $pin] connect $partition_net
-  foreach {supply net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
-    [$buffer findITerm $supply] connect [$block findNet $net_name]
+  set groups {}
+  dict for {net values} $arrivals {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    lappend groups [list $net [expr {$sum / [llength $values]}] [llength $values]]
   }
-  $buffer setLocation [expr {$best_x + [ord::microns_to_dbu 10.0]}] $best_y
-  $buffer setPlacementStatus PLACED
-  puts "clock attach: $inst_name/$pin behind a buffer on [$best getName], own latency [format %.3f $own_latency] ns,\
-    target [format %.3f $target] ns"
+  return [lsort -real -index 1 $groups]
 }
 
-# long wires to the hung pins
-estimate_parasitics -placement
-repair_clock_nets
+proc report_groups {groups label} {
+  set earliest [lindex $groups 0]
+  set latest [lindex $groups end]
+  puts "clock attach: $label, [llength $groups] leaf groups from [format %.3f [lindex $earliest 1]] ns\
+    ([[lindex $earliest 0] getName]) to [format %.3f [lindex $latest 1]] ns ([[lindex $latest 0] getName])"
+}
+
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
+foreach inst [get_cells {clock_trunk_* clock_hub_* clock_branch_* clock_tap_* clock_divider_buffer clock_axi_*}] {
+  set name [get_full_name $inst]
+  puts "clock attach: $name output at [format %.3f [get_property [get_pins $name/X] arrival_max_rise]] ns"
+}
+set groups [leaf_groups $own_latency]
+report_groups $groups "after the tree"
+
+
+# Leaf balancing. The spine gives every tap the same number of stages, but the leaf trees below the taps, the gates
+# and the partitions' own trees differ in depth. A group more than 0.15 ns earlier than the target gets a clock delay
+# cell ahead of its driver, chosen for its delay at ss into a leaf buffer, in up to three rounds. The target is the
+# latest group, held at 5.2 ns or below. Routing added about 0.5 ns to the tree's delay in run top-7, and 0.3 ns are
+# left for the partitions' spread and the difference between corners.
+set delay_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.64}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.50}
+  {sky130_fd_sc_hd__clkbuf_2 0.30}
+}
+set target [expr {min(5.2, [lindex $groups end 1])}]
+set inserted 0
+
+proc add_delay_cell {master input name location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  foreach {supply net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$inst findITerm $supply] connect [$block findNet $net_name]
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach group $groups {
+    lassign $group net arrival count
+    set shortfall [expr {$target - $arrival}]
+    if {$shortfall < 0.15} {
+      continue
+    }
+    set cell ""
+    foreach entry $delay_cells {
+      lassign $entry name delay
+      if {$delay <= $shortfall} {
+        set cell $name
+        break
+      }
+    }
+    if {$cell eq ""} {
+      continue
+    }
+
+    # The delay goes ahead of the net's driver, which delays only this group, since no leaf net drives a gate or a
+    # buffer as well as registers (clock_tree.tcl).
+    set driver ""
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] || \
+          [string match *clk*buf* [[[$iterm getInst] getMaster] getName]]} {
+        # the tree builder's dummy loads drive nothing
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            incr branches
+          }
+        }
+      }
+    }
+    if {$branches > 0} {
+      puts "clock attach: [$net getName] also drives clock cells and is left as it is"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set box [$driver_inst getBBox]
+    set name clock_delay_$inserted
+    incr inserted
+    incr changed
+    set driven_pin ""
+    foreach iterm [$driver_inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name eq "A" || $pin_name eq "CLK"} {
+        set driven_pin $iterm
+      }
+    }
+    set upstream [$driven_pin getNet]
+    $driven_pin disconnect
+    $driven_pin connect [add_delay_cell $cell $upstream $name [list [$box xMin] [$box yMin]]]
+  }
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set groups [leaf_groups $own_latency]
+  report_groups $groups "balancing round $round, $changed delay cells"
+}
+puts "clock attach: $inserted clock delay cells, target [format %.3f $target] ns"
+foreach group $groups {
+  puts "clock group: [[lindex $group 0] getName] [format %.3f [lindex $group 1]] [lindex $group 2]"
+}
+
 foreach entry $late_clock_pins {
   lassign $entry inst_name pin
-  puts "clock attach: $inst_name/$pin arrives at [format %.3f [arrival_at $inst_name $pin]] ns"
+  puts "clock attach: $inst_name/$pin arrives at [format %.3f [get_property [get_pins $inst_name/$pin] arrival_max_rise]] ns"
 }
-puts "clock attach: mean register arrival clk [format %.3f [mean_arrival clk]] ns, axi_clk\
-  [format %.3f [mean_arrival axi_clk]] ns"
+# test_mode is held low by case analysis in the flow, so repair leaves its net alone, and it reached every clock gate
+# and reset bypass unbuffered, at 10 ns of slew at ss in run top-7. It is repaired here with the case analysis lifted.
+# The moved gates' enables are repaired with it.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
+
 set sample [lindex [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock==1"] 100]
 report_checks -through $sample -format full_clock_expanded -fields {slew cap fanout} -digits 3
 

@@ -1,9 +1,37 @@
 source [file join [file dirname [info script]] .. padding.tcl]
 set block [ord::get_db_block]
+set db [ord::get_db]
+set ::buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+proc microns {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc add_clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::buffer_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$buffer findITerm $pin] connect [$block findNet $supply]
+  }
+  $buffer setLocation [microns $x] [microns $y]
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_structure $buffer
+  return $output
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
 # clock root: the mux that the clk port drives, and the divider gate on its output
 set clk_net [[$block findBTerm clk] getNet]
-set root_mux ""
 foreach iterm [$clk_net getITerms] {
   set root_mux [$iterm getInst]
 }
@@ -20,127 +48,274 @@ foreach iterm [$root_net getITerms] {
 }
 
 # The root stands beside the clk pin at the southwest corner, locked, because the tree builder moves the driver of a
-# clock net to the middle of its sinks. There the port's 2 mm wire took 2.9 ns before the first buffer.
+# clock net to the middle of its sinks.
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [expr {[$clk_box xMin] + [ord::microns_to_dbu 10.0]}]
-set root_y [expr {[ord::microns_to_dbu 5.44]}]
-$root_mux setLocation $root_x $root_y
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set root_x [expr {[ord::dbu_to_microns [$clk_box xMin]] + 10.0}]
+$root_mux setLocation [microns $root_x] [$core yMin]
 
-# Trunk: clock buffers east along the south edge and north up the merge band to the middle of the registers, where
-# the tree builder starts its tree. The first stands beside the mux, which took 1.0 ns at ss to drive a 500 um leg
-# itself. Legs of about 1 mm and 1.45 mm follow, since every stage costs about 0.5 ns at ss, more than the wire of a
-# longer leg.
-set merge_x 0
+# regions from the placed macros: the partition column, the merge band east of it and the SRAM column
+set partitions {}
+set sram_west 1e9
+set sram_east 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "jet_finder"} {
-    set merge_x [expr {max($merge_x, [ord::dbu_to_microns [[$inst getBBox] xMax]] + 12.0)}]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "jet_finder"} {
+    lappend partitions [list [ord::dbu_to_microns [$box yMin]] $inst]
+  } elseif {[string match sky130_sram_* $master]} {
+    set sram_west [expr {min($sram_west, [ord::dbu_to_microns [$box xMin]])}]
+    set sram_east [expr {max($sram_east, [ord::dbu_to_microns [$box xMax]])}]
   }
 }
-set middle_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
-set root_location [list [expr {[ord::dbu_to_microns $root_x] + 12.0}] 5.44]
-set trunk_points [list $root_location [list $merge_x 5.44] [list $merge_x $middle_y]]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set partitions [lmap entry [lsort -real -index 0 $partitions] { lindex $entry 1 }]
+set partition_west [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]]
+set partition_east [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMax]]
+set spine_x [expr {($partition_east + $sram_west) / 2}]
+set input_x [expr {([ord::dbu_to_microns [$core xMin]] + $partition_west) / 2}]
+set sram_x [expr {($sram_west + $sram_east) / 2}]
+
+# one row of taps for each partition, split halfway across the channels between them
+set row_edges [list $core_bottom]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+  set below [[lindex $partitions [expr {$index - 1}]] getBBox]
+  set above [[lindex $partitions $index] getBBox]
+  lappend row_edges [ord::dbu_to_microns [expr {([$below yMax] + [$above yMin]) / 2}]]
+}
+lappend row_edges [ord::dbu_to_microns [$core yMax]]
+set row_centres {}
+for {set row 0} {$row < [llength $partitions]} {incr row} {
+  lappend row_centres [expr {([lindex $row_edges $row] + [lindex $row_edges [expr {$row + 1}]]) / 2}]
+}
+
+# The partitions, the SRAMs and the divider leave the root net. The SRAM clock pins join their capture registers'
+# leaf nets after the tree is built (clock_attach.tcl).
+global late_clock_pins
+set late_clock_pins {}
+set partition_pins {}
 set register_pins {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_sram_* $master]} {
+    lappend late_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  } elseif {$master eq "jet_finder"} {
+    lappend partition_pins $iterm
+    $iterm disconnect
+  } elseif {$inst eq $divider} {
+    $iterm disconnect
+  } else {
     lappend register_pins $iterm
   }
 }
-set trunk_net $root_net
-set index 0
-foreach point $trunk_points {
-  lassign $point x y
-  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$index"]
-  set output [odb::dbNet_create $block "clock_trunk_net_$index"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm X] connect $output
-  [$buffer findITerm VPWR] connect [$block findNet VDD]
-  [$buffer findITerm VPB] connect [$block findNet VDD]
-  [$buffer findITerm VGND] connect [$block findNet VSS]
-  [$buffer findITerm VNB] connect [$block findNet VSS]
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  set trunk_net $output
-  incr index
+
+# Spine: clkbuf_16 in the merge band. The trunk runs east along the south edge and north to the middle of the die,
+# where four row hubs drive one leg each to the middle of their rows, and there a branch buffer for each tap and each
+# partition drives the leg to it. Every tap is then seven stages from the clk pin. Legs are at most about 1.1 mm,
+# which keeps a stage near 0.5 ns and its output slew under 0.5 ns at ss. A level of hubs for the south and north
+# halves made an H-tree of equal legs, but cost 0.45 ns on every leaf for 0.1 ns between the near and far rows.
+set middle_y [expr {([lindex $row_edges 0] + [lindex $row_edges end]) / 2}]
+set root_output [add_clock_buffer clock_trunk_0 $root_net [expr {$root_x + 12.0}] $core_bottom]
+set east_output [add_clock_buffer clock_trunk_1 $root_output $spine_x $core_bottom]
+set lift_output [add_clock_buffer clock_trunk_2 $east_output $spine_x [expr {($core_bottom + $middle_y) / 2}]]
+set row_hubs {}
+for {set row 0} {$row < [llength $partitions]} {incr row} {
+  lappend row_hubs [add_clock_buffer clock_hub_row$row $lift_output $spine_x $middle_y]
+}
+
+# Each partition's clock pin is driven from its row hub by a buffer of its own, with no tree between, since the
+# partition's tree stands for the taps' leaf trees.
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set row [lsearch $partitions $inst]
+  set output [add_clock_buffer clock_branch_[$inst getName] [lindex $row_hubs $row] [expr {$spine_x - 12.0}] \
+    [lindex $row_centres $row]]
+  $iterm connect $output
+}
+
+# Register taps: three columns (input band, merge band, SRAM column) in each row. Each register joins its nearest
+# tap, each tap moves to the middle of its registers, and a tap is driven from its row hub through a branch buffer.
+set taps {}
+for {set row 0} {$row < [llength $partitions]} {incr row} {
+  foreach column {input merge sram} x [list $input_x $spine_x $sram_x] {
+    lappend taps [dict create name ${column}_row$row row $row x $x y [lindex $row_centres $row] pins {}]
+  }
 }
 foreach iterm $register_pins {
-  $iterm disconnect
-  $iterm connect $trunk_net
-}
-
-# The divider stands beside the last trunk buffer, and a clkbuf_16 beside it drives its output. The gate's own
-# output stage took 2.9 ns at ss to drive the wire to the axi_clk tree.
-global divider_net_name
-set divider_net_name [[[$buffer findITerm A] getNet] getName]
-$divider setLocation [expr {[ord::microns_to_dbu $x] + [ord::microns_to_dbu 12.0]}] [ord::microns_to_dbu $y]
-set divider_output [$divider findITerm GCLK]
-set axi_net [$divider_output getNet]
-set axi_buffer [odb::dbInst_create $block $trunk_master clock_divider_buffer]
-set axi_gated [odb::dbNet_create $block clock_divider_net]
-$axi_gated setSigType CLOCK
-$divider_output disconnect
-$divider_output connect $axi_gated
-[$axi_buffer findITerm A] connect $axi_gated
-[$axi_buffer findITerm X] connect $axi_net
-foreach pin {VPWR VPB} {
-  [$axi_buffer findITerm $pin] connect [$block findNet VDD]
-}
-foreach pin {VGND VNB} {
-  [$axi_buffer findITerm $pin] connect [$block findNet VSS]
-}
-$axi_buffer setLocation [expr {[ord::microns_to_dbu $x] + [ord::microns_to_dbu 24.0]}] [ord::microns_to_dbu $y]
-set root_net $trunk_net
-detailed_placement
-set trunk [lmap index [lsearch -all $trunk_points *] { $block findInst clock_trunk_$index }]
-foreach inst [concat [list $root_mux $divider $axi_buffer] $trunk] {
-  $inst setPlacementStatus LOCKED
-}
-
-# The tree builder would put the SRAMs, the partitions and the divider on a macro tree of their own, which it
-# balanced 6 ns away from the registers. Their clock pins leave the root net here and join the register tree after
-# it is built (clock_attach.tcl).
-global late_clock_pins root_net_name
-set root_net_name [$root_net getName]
-set late_clock_pins {}
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match sky130_sram_* $master] || $master eq "jet_finder" || $inst eq $divider} {
-    lappend late_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+  lassign [centre_of [$iterm getInst]] x y
+  set best 0
+  set best_distance 1e9
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    set tap [lindex $taps $index]
+    set distance [expr {abs($x - [dict get $tap x]) + abs($y - [dict get $tap y])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
   }
+  set tap [lindex $taps $best]
+  dict lappend tap pins $iterm
+  lset taps $best $tap
 }
-puts "clock tree: root [$root_mux getName] with [llength $late_clock_pins] clock pins taken off the tree"
+# A tap of more than 300 registers is split by height into taps of equal share on one branch. The tree builder grew
+# six levels below the 685 registers of the input band's third row, one more than below the smaller taps.
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [centre_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
 
-# The tree builder balances a clock's tree against the trees behind its clock gates with chains of delay buffers. With
-# the mask words' sixteen gates spread along the input band, it put fourteen buffers (3 ns) ahead of the axi_clk
-# registers (run top-7), so the gates are taken as plain sinks.
-set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -no_insertion_delay"
-
-# The placer leaves a clock gate beside its enable logic, which can be far from the registers that it clocks. The
-# latency word's gate stood 816 um from its registers in the input band, and its unbuffered output took 4.6 ns at ss
-# once routed (run top-7). Every gate but the divider moves to the middle of its registers, and the legalizer after the
-# tree finds it a site.
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]] || $inst eq $divider} {
+set tap_nets {}
+foreach tap $taps {
+  set pins [dict get $tap pins]
+  if {[llength $pins] == 0} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
+  set name [dict get $tap name]
+  set branch [add_clock_buffer clock_branch_$name [lindex $row_hubs [dict get $tap row]] $spine_x \
+    [lindex $row_centres [dict get $tap row]]]
+  set parts [expr {([llength $pins] + 299) / 300}]
+  set pins [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [$a getInst]] 1] < [lindex [centre_of [$b getInst]] 1] ? -1 : 1}
+  }}} $pins]
+  set share [expr {([llength $pins] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set slice [lrange $pins [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    lassign [centroid $slice] x y
+    set tap_net [add_clock_buffer clock_tap_${name}_$part $branch $x $y]
+    foreach iterm $slice {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts "clock tree: tap ${name}_$part at ([format %.0f $x], [format %.0f $y]) with [llength $slice] registers"
+  }
+}
+
+# Clock gates: the largest gate cell, moved to the middle of its registers. Left beside its enable logic, one gate
+# drove an 816 um unbuffered wire that took 4.6 ns at ss, and a mask word's sdlclkp_1 takes 1.3 ns to drive its 32
+# registers directly (run top-7).
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set output [[$inst findITerm GCLK] getNet]
+  if {$inst eq $divider} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
   set count 0
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach load [$output getITerms] {
     if {[$load isInputSignal]} {
-      set box [[$load getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [centre_of [$load getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
       incr count
     }
   }
-  set box [$inst getBBox]
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [ord::microns_to_dbu 50.0]} {
-    puts "clock tree: [$inst getName] moves [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]] um to its registers"
-    $inst setLocation $x $y
+  $inst setLocation [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]
+}
+
+# The divider stands at the root beside the mux, which drives it directly. Its axi_clk runs through a clkbuf_16 beside
+# it and two more up the input band, where the mask words' gates are, to the middle of the die. From the spine's
+# middle, as in run top-7, the gated registers came 1.1 ns after the latest clk leaves, since the divider, the axi_clk
+# tree and the gates add three stages to the clk path.
+set divider_x [expr {$root_x + 24.0}]
+$divider setLocation [microns $divider_x] [$core yMin]
+[$divider findITerm CLK] connect $root_net
+set axi_net [[$divider findITerm GCLK] getNet]
+set axi_registers {}
+set axi_gates {}
+foreach iterm [$axi_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  $iterm disconnect
+  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend axi_gates $iterm
+  } else {
+    lappend axi_registers $iterm
   }
 }
+set axi_trunk [add_clock_buffer clock_divider_buffer $axi_net [expr {$divider_x + 12.0}] $core_bottom]
+set axi_trunk [add_clock_buffer clock_axi_trunk_0 $axi_trunk $input_x [expr {($core_bottom + $middle_y) / 2}]]
+set axi_middle [add_clock_buffer clock_axi_trunk_1 $axi_trunk $input_x $middle_y]
+lappend ::clock_structure $divider
+
+# The axi_clk registers that no gate clocks hang on taps of their own, one in the input band and one east of the
+# partitions, whose branch crosses the partition column in two legs. A single tap between them drove its 65 registers
+# over 2 mm at 0.62 ns of slew at ss.
+set west_registers {}
+set east_registers {}
+foreach iterm $axi_registers {
+  if {[lindex [centre_of [$iterm getInst]] 0] < $partition_west} {
+    lappend west_registers $iterm
+  } else {
+    lappend east_registers $iterm
+  }
+}
+foreach side {west east} registers [list $west_registers $east_registers] {
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set branch [add_clock_buffer clock_branch_axi_$side $axi_trunk $input_x $middle_y]
+  if {$side eq "east"} {
+    set branch [add_clock_buffer clock_branch_axi_${side}_1 $branch [expr {$spine_x - 24.0}] $middle_y]
+  }
+  set axi_tap [add_clock_buffer clock_tap_axi_$side $branch {*}[centroid $registers]]
+  foreach iterm $registers {
+    $iterm connect $axi_tap
+  }
+  lappend tap_nets [$axi_tap getName]
+  puts "clock tree: axi_clk tap $side with [llength $registers] registers"
+}
+
+# The gates in the input band hang on a hub for their row, which drives one leg from the middle of the band to the
+# row's middle. The tree builder drove nine mask word gates 1.1 mm apart from one buffer, at 0.82 ns of slew at ss. A
+# gate east of the partitions, beside its registers in the merge band, gets a branch of two buffers across the
+# partition column.
+set axi_hubs [dict create]
+set far_gates 0
+foreach iterm $axi_gates {
+  set gate [$iterm getInst]
+  lassign [centre_of $gate] x y
+  if {$x < $partition_west} {
+    set row 0
+    while {$row < [llength $row_centres] - 1 && $y > [lindex $row_edges [expr {$row + 1}]]} {
+      incr row
+    }
+    if {![dict exists $axi_hubs $row]} {
+      dict set axi_hubs $row [add_clock_buffer clock_axi_hub_row$row $axi_middle $input_x $middle_y]
+    }
+    $iterm connect [dict get $axi_hubs $row]
+  } else {
+    set name clock_axi_branch_[incr far_gates]
+    set branch [add_clock_buffer ${name}_0 $axi_middle $input_x $middle_y]
+    $iterm connect [add_clock_buffer ${name}_1 $branch [expr {$spine_x - 24.0}] $middle_y]
+  }
+}
+
+# The spine, the branches and the root are legalized and locked, so the tree builder and repair leave them in place.
+detailed_placement
+foreach inst $::clock_structure {
+  $inst setPlacementStatus LOCKED
+}
+
+# The tree builder grows a tree below each tap, and nothing above them. A gate drives its registers directly, since a
+# tree below it added 0.3 ns to the gated branch. The builder's balancing of gated against free branches put a 3 ns
+# chain ahead of the axi_clk registers in run top-7, so it is off, and clock_attach.tcl balances the leaves.
+set clock_nets $tap_nets
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay -clk_nets [join $clock_nets " "]]
+puts "clock tree: [llength $tap_nets] taps, [llength $partition_pins] partition pins"

@@ -80,6 +80,7 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/antennas.tcl
 # Each round of antenna repair after detailed routing routes the whole top again, 25 to 40 minutes a round, and three
 # rounds still left 36 nets (run top-7). Antennas are repaired at global route only, and what is left stands open.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -9,9 +9,11 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.0
 
-# Global routing leaves about 4,000 overflows beside P2, where the mask words and their read multiplexer meet the halo
-# wires (run top-6), and lighter adjustments in the band made it worse. It goes on with that congestion, and detailed
-# routing and sign-off judge what is left.
+# Clock nets route on met3 to met5, where a 1 mm leg of the spine has about 160 ohm against 890 ohm on met1 or met2,
+# and the tree's delay is its drivers' alone. The tree was built and balanced with the same wire model (met3).
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Global routing goes on where a few edges overflow, and detailed routing and sign-off judge what is left.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
 # The router gives up the clock nets' double spacing one round of 30 iterations at a time while overflow is left, and
