@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time later
-by the same method. Each row is a fault that was shown with a concrete case, the fix now in the specification, and the
+The plan was reviewed before design work by readers who had only the requirements and the plan, a second time later
+by the same method, and a third time for the scripted clock distribution before its first run. Each row is a fault that was shown with a concrete case, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
@@ -62,3 +62,33 @@ Second review
 A fifth case of the second review held that the lane and candidate budgets lose the clock insertion delay. It does not
 apply here, because every port budget counts from the mean clock arrival at the port registers (specification, section
 Clock tree), and those registers are held within 300 ps of that mean.
+
+Third review: clock distribution
+--------------------------------
+
+The reader had the requirements and the specification only, and worked the Clock tree section's cases at ss and ff.
+
+=  ========  ===========================================================  =============================================================  =====================================
+#  Severity  Failing case                                                 Fix                                                            Covered by
+=  ========  ===========================================================  =============================================================  =====================================
+1  high      Read as written, the phase register stayed on the root net,  Every ``clk`` register joins a tap, the phase register         flat insertion and skew check
+             4.8 ns earlier than the leaves; balancing it ahead of the    included; the root net drives only the trunk and the divider,
+             mux delays every leaf.                                       so it is never a leaf group (specification, Clock tree).
+2  high      The ``axi_phase`` register clocked at the root left the      As for case 1: the register is on a balanced tap and its       sign-off port budgets and port
+             port 4.7 ns off the port registers' mean arrival.            output budget counts from the mean arrival.                    skew (``clocks``)
+3  medium    A mask word gate driving 32 registers and about 400 um of    A tree below each gate; the gated branches are early enough    sign-off ``electrical`` slew at ss
+             wire directly gives 0.61 to 0.76 ns of slew at ss.           to take a level of buffers.
+4  medium    The partition's input budgets have a minimum delay of zero   None yet. The partition's budgets stay as signed off (run      flat hold at ss and ff; open
+             against its own 1.58 to 1.74 ns tree, so its hold repair     finder-5, 369 hold buffers in all). Hold windows in the
+             pads every input for a race that the balanced top cannot     budgets are listed as open work.
+             produce.
+5  medium    The target could move with the latest group and grow each    The target is fixed before the first round, a cell is added    clock script's report of the groups
+             round, and a 0.16 ns shortfall would take a 0.24 ns cell.    only where its delay does not exceed the shortfall, and a
+                                                                          later group is left and reported.
+=  ========  ===========================================================  =============================================================  =====================================
+
+A sixth case held that a reset of both domains could stop ``axi_clk`` before the ``axi_clk`` registers took the reset.
+It does not apply, because the divider gate is held open while the phase register is cleared (specification, section
+Clocks). Bench ``resets`` applies both resets at their minimum length from random states and then checks the
+configuration defaults, and bench ``phase`` releases both resets at either phase. The spine's stage delays and slews, the partition pin arrivals, the half-cycle
+SRAM read, the gate enables after the gates move, and the spread between ss and ff held when recomputed.

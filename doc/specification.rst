@@ -120,13 +120,14 @@ Clock         Source                                                 Period     
 ============  =====================================================  =========  ===========
 
 The clock root sits at the southwest corner. A clock mux wrapper selects ``scan_clk`` while ``test_mode`` is high. A phase
-register on the muxed clock toggles every cycle and enables a clock gate (``sky130_fd_sc_hd__sdlclkp_1`` behind a wrapper),
+register on the muxed clock toggles every cycle and enables a clock gate (``sky130_fd_sc_hd__sdlclkp`` behind a wrapper),
 whose output is ``axi_clk``. The rising edges of ``axi_clk`` therefore coincide with every second rising edge of ``clk``,
 and the two clocks are timed as one family. In test mode the gate's test enable holds it open. A copy of the phase register
 drives ``axi_phase`` to the north edge, so the integrator clocks the AXI master on the same edges.
 
 The phase register is cleared only while both resets are asserted, so a reset of one domain alone never disturbs the
-phase on which the outside AXI master runs.
+phase on which the outside AXI master runs. While it is cleared the gate is held open, so the ``axi_clk`` registers
+receive clock edges, and take their reset, during a reset of both domains.
 
 Resets
 ------
@@ -267,8 +268,9 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   The root (the clock mux) is locked beside the ``clk`` pin. Three trunk buffers run east along the south edge to the
   merge band and north to the middle of the die. There four row hubs each drive one leg to the middle of a row (a row
   is the height of one partition, split halfway across the channels). In each row a branch buffer drives each
-  partition's clock pin directly, and one branch buffer for each column drives the leg to that column's taps. A
-  register joins its nearest tap, a tap holds at most 300 registers (larger groups are split by height), and each tap
+  partition's clock pin directly, and one branch buffer for each column drives the leg to that column's taps. Every
+  register on ``clk`` joins its nearest tap, the phase register and the ``axi_phase`` register included, so no
+  register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height), and each tap
   buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
   1.1 mm on met3 to met5.
 
@@ -276,7 +278,10 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   The divider stands at the root beside the mux. Its output runs through a buffer beside it and two more up the input
   band to its middle, where a hub for each row drives the row's mask word and threshold gates, and a branch of two
   buffers crosses the partition column to the accept latency gate beside its registers. Every gate is the largest
-  gate cell and drives its registers without a tree. The ungated ``axi_clk`` registers hang on taps of their own.
+  gate cell (``sdlclkp_4``), and the tree builder grows a small tree below it, since a gate driving its 32 registers
+  and their wire directly comes near the 0.6 ns slew limit at ss. The ungated ``axi_clk`` registers hang on two taps
+  of their own, one in the input band and one east of the partitions, each on its own branch from the ``axi_clk``
+  trunk.
 
 SRAM clock pins
   Each SRAM clock pin joins the leaf net of the nearest register that captures the same port's read data, so macro and
@@ -285,10 +290,11 @@ SRAM clock pins
 Leaf balancing
   The leaves differ because the tap trees, the gates and the partitions' own trees differ in depth. After the tree is
   built, every net that clocks registers directly is a leaf group, and each partition pin is a group whose arrival
-  counts the partition's own tree. A group more than 0.15 ns earlier than the target gets a clock delay cell
-  (``clkdlybuf4s15``, ``s25``, ``s50`` or ``clkbuf_2``) ahead of its driver, in up to four rounds. The target is the
-  latest group, at most 5.2 ns. No leaf net drives both registers and a gate or buffer, so a delay never counts
-  twice.
+  counts the partition's own tree. The target is the latest group, at most 5.2 ns, and is fixed before the first
+  round. A group more than 0.15 ns earlier than the target gets the largest clock delay cell whose delay at ss does
+  not exceed its shortfall (``clkdlybuf4s50``, ``s25``, ``s15`` or ``clkbuf_2``, about 0.95, 0.64, 0.50 and 0.30 ns
+  into a leaf buffer) ahead of its driver, in up to four rounds. A group later than the target is left as it is and
+  reported. No leaf net drives both registers and a gate or buffer, so a delay never counts twice.
 
 Latency budget
   Arrivals at ss with the 5% late derate and placement parasitics, from the clk pin. The partition's own tree is the

@@ -205,6 +205,7 @@ foreach tap $taps {
 # Clock gates: the largest gate cell, moved to the middle of its registers. Left beside its enable logic, one gate
 # drove an 816 um unbuffered wire that took 4.6 ns at ss, and a mask word's sdlclkp_1 takes 1.3 ns to drive its 32
 # registers directly (run top-7).
+set gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
     continue
@@ -214,6 +215,7 @@ foreach inst [$block getInsts] {
   if {$inst eq $divider} {
     continue
   }
+  lappend gate_nets [$output getName]
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -313,9 +315,10 @@ foreach inst $::clock_structure {
   $inst setPlacementStatus LOCKED
 }
 
-# The tree builder grows a tree below each tap, and nothing above them. A gate drives its registers directly, since a
-# tree below it added 0.3 ns to the gated branch. The builder's balancing of gated against free branches put a 3 ns
-# chain ahead of the axi_clk registers in run top-7, so it is off, and clock_attach.tcl balances the leaves.
-set clock_nets $tap_nets
+# The tree builder grows a tree below each tap and each gate, and nothing above them. A gate driving its 32 registers
+# and about 400 um of wire directly comes near the 0.6 ns slew limit at ss, and the gated branches are early enough
+# to take a level of buffers. The builder's balancing of gated against free branches put a 3 ns chain ahead of the
+# axi_clk registers in run top-7, so it is off, and clock_attach.tcl balances the leaves.
+set clock_nets [concat $tap_nets $gate_nets]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay -clk_nets [join $clock_nets " "]]
 puts "clock tree: [llength $tap_nets] taps, [llength $partition_pins] partition pins"
