@@ -121,9 +121,13 @@ ci-synth-jet_trigger: prepare-views
 	perl -0pe 's/jet_finder #\(.*?\) (u_finder\d)/jet_finder $$1/gs' $(ci_top)/results/sky130hd/jet_trigger/base/1_2_yosys.v > $(ci_top)/synth.v
 
 # The project's own checks on the sign-off outputs of both levels under build/signoff
-.PHONY: scan-shift scan-shift-jet_finder four-state flat-checks sim-checks-bad-input flat-checks-bad-input
+.PHONY: scan-shift scan-shift-jet_finder scan-chains four-state flat-checks sim-checks-bad-input flat-checks-bad-input
 scan-shift:
 	scripts/scan_shift_simulation.sh
+
+# chain table of the test description, from both final netlists: make scan-chains RUN=top-7
+scan-chains:
+	python3 scripts/scan_chains.py $(if $(RUN),--run $(RUN))
 
 scan-shift-jet_finder:
 	scripts/scan_shift_simulation.sh --level jet_finder
