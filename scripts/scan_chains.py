@@ -455,6 +455,7 @@ def main():
     parser.add_argument("--partition", default="build/signoff/jet_finder/layout/final.v")
     parser.add_argument("--output", default="doc/scan_chains.rst")
     parser.add_argument("--run", help="run that made the netlists, for the fragment's first line")
+    parser.add_argument("--order", help="file for every chain's flops in shift order, nearest scan_in first")
     arguments = parser.parse_args()
 
     # Relative paths are taken from the repository, wherever the script is called from.
@@ -484,6 +485,7 @@ def main():
     chains = len(port_bits(top, "scan_in"))
 
     failed = False
+    order = []
     rows = []
     lockup_rows = []
     stitched = 0
@@ -504,6 +506,7 @@ def main():
         domains = {}
         for _, domain in flops:
             domains[domain] = domains.get(domain, 0) + 1
+        order += [f"{chain} {position} {label} {domain}" for position, (label, domain) in enumerate(flops)]
         stitched += len(flops)
         longest = max(longest, len(flops))
         print(f"chain {chain:2d}: {len(flops)} flops in {', '.join(instances)}, {len(lockups)} lockup latches, "
@@ -549,6 +552,8 @@ def main():
         ["lockup latches", str(len(lockup_rows))],
     ])
     output.write_text("\n".join(lines) + "\n")
+    if arguments.order:
+        (root / arguments.order).write_text("\n".join(order) + "\n")
     print(f"pass: {chains} chains traced, longest {longest} flops, written to {output}")
     return 0
 
