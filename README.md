@@ -11,6 +11,7 @@ AXI4-Lite slave holds the configuration, and a March C- controller tests all six
 
 The specification is in `doc/`: `specification.rst` (structure, pipeline, clocks, resets, floorplan and budgets),
 `interface.rst` (ports, registers and every behaviour seen at them), `design_review.rst`, `integration.rst`.
+The scan chains, test pins and MBIST are described for the test engineer in *Jet-core cluster trigger: scan and BIST*.
 
 ## Status
 
