@@ -83,8 +83,8 @@ the synchronizer stages, takes every rising edge of ``scan_clk``.
 
 1. With ``clk`` and ``scan_clk`` low, set ``rst_n`` and ``axi_rst_n`` high, then ``test_mode`` high.
 2. Set ``scan_en`` high.
-3. Shift for as many ``scan_clk`` cycles as the longest chain holds flops. On a shorter chain the first bits shifted
-   in are padding. The bit applied in the first cycle reaches the flop nearest ``scan_out`` of the longest chain.
+3. Shift for as many ``scan_clk`` cycles as the longest chain holds flops, as the last table of the chains gives. On a
+   shorter chain the first bits shifted in are padding. The bit applied in the first cycle reaches the flop nearest ``scan_out`` of the longest chain.
 4. Stop ``scan_clk`` low and set ``scan_en`` low.
 5. Capture with one pulse of ``scan_clk``.
 6. Set ``scan_en`` high and shift the response out while the next pattern shifts in.

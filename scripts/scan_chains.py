@@ -552,7 +552,8 @@ def main():
     lines += table(["Item", "Value"], [
         ["chains", str(chains)],
         ["scan flops", f"{stitched:,}"],
-        ["longest chain (flops)", f"{longest:,}"],
+        ["shift cycles per load, the longest chain", f"{longest:,}"],
+        ["shift time per load at 20 MHz", f"{longest * 0.05:.1f} us"],
         ["lockup latches", str(len(lockup_rows))],
     ])
     output.write_text("\n".join(lines) + "\n")
