@@ -52,3 +52,19 @@ Test
 Twenty scan chains run from ``scan_in`` to ``scan_out`` on the south edge at 20 MHz with ``test_mode`` and ``scan_en``
 high. MBIST is started over AXI4-Lite or by a rising edge at ``mbist_start``, and reports on ``mbist_done`` and
 ``mbist_fail`` as the interface specification says.
+
+SRAM macro slack
+----------------
+
+The slack of every SRAM pin group in the table below comes from the flat timing of both levels (``scripts/flat_timing.sh``), which reads
+the final netlists and SPEF of the top and the partition. Setup is taken at ss_100C_1v60 and hold at ff_n40C_1v95, in
+func and mbist. A group into a macro is timed at its input pins. A group out of a macro (``dout0``, ``dout1``) is timed
+by the worst path that starts at it, into the wrapper's capture registers. Every figure is an estimate, because the
+SRAM Liberty is typical only and is derated by 10%. The specification (Budgets) requires 1.0 ns of setup slack into
+and out of every SRAM in func. Tied pins carry no path.
+
+.. include:: sram_slack.rst
+
+The margin is missed at port 1 of ``u_control.u_latency_ram0``, the read port, by its address (-0.063 ns) and select
+(0.128 ns). Every other group has over 1.0 ns in func, and every group meets hold at ff_n40C_1v95 in both modes, by
+0.246 ns at least (``din0`` of ``u_control.u_latency_ram3`` in func).

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: $0 [--top DIR] [--partition DIR] [--out DIR] [--modes LIST] [--corners LIST] [--time-limit SECONDS]
-  [--without-top-spef]
+  [--jobs N] [--without-top-spef]
   DIR holds a level's sign-off outputs: layout/final.v and parasitics/CORNER.spef"
 
 top=build/signoff/jet_trigger
@@ -15,6 +15,7 @@ modes=$all_modes
 corners=$all_corners
 top_spef=yes
 time_limit=3600
+jobs=3
 while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --time-limit) time_limit=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     --without-top-spef) top_spef=no; shift ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -69,8 +71,9 @@ if [ ${#missing[@]} -gt 0 ]; then
   exit 1
 fi
 
-# One sta session for each mode and corner, three at a time on one thread each. A session reads one mode, because
-# constraints once read stay, and the port-budget procedures that the SDC sources refuse a second mode's input delays.
+# One sta session for each mode and corner, on one thread each and three at a time unless --jobs says otherwise. A
+# session reads one mode, because constraints once read stay, and the port-budget procedures that the SDC sources
+# refuse a second mode's input delays.
 session() {
   local mode=$1 corner=$2
   local dir=$out/$mode/$corner
@@ -97,7 +100,7 @@ for corner in $corners; do
   for mode in $modes; do
     session $mode $corner &
     running=$((running + 1))
-    if [ $running -ge 3 ]; then
+    if [ $running -ge $jobs ]; then
       wait -n
       running=$((running - 1))
     fi

@@ -249,5 +249,55 @@ if {$mode eq "func" && $::env(FLAT_ROLE) eq "slow"} {
   close $table
 }
 
+# Worst slack of every SRAM pin group in the function and MBIST, setup at the slow corner and hold at both, for the
+# macro slack table of the integration notes. The pins into a macro are endpoints, and the slack of a data output is
+# that of the worst path starting there.
+if {$mode in {func mbist}} {
+  set sides min
+  if {$::env(FLAT_ROLE) eq "slow"} {
+    set sides {max min}
+  }
+  set table [open $out/sram_pins.txt w]
+  puts $table [join {macro group direction pins check tied untimed slack worst_pin} \t]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    set groups {}
+    foreach pin [get_pins -of_objects $macro] {
+      set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
+      if {$port ni {clk0 clk1}} {
+        dict lappend groups $port $pin
+      }
+    }
+    foreach port [lsort [dict keys $groups]] {
+      set pins [dict get $groups $port]
+      set direction [get_property [lindex $pins 0] direction]
+      foreach side $sides {
+        set worst ""
+        set worst_pin ""
+        set tied 0
+        set untimed 0
+        foreach pin $pins {
+          set slack [get_property $pin slack_$side]
+          if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr tied
+          } elseif {$slack eq "" || abs($slack) > 1e20} {
+            incr untimed
+          } elseif {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_property $pin lib_pin_name]
+          }
+        }
+        if {$worst ne ""} {
+          set worst [ns $worst]
+        }
+        set check [dict get {max setup min hold} $side]
+        set fields [list [get_full_name $macro] $port $direction [llength $pins]]
+        lappend fields $check $tied $untimed $worst $worst_pin
+        puts $table [join $fields \t]
+      }
+    }
+  }
+  close $table
+}
+
 puts "flat timing session $mode $corner complete with $failures failures"
 exit [expr {$failures > 0}]
