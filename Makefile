@@ -82,6 +82,70 @@ abstract_command = for corner in slow typical fast; do \
 abstract: $(if $(filter 6_final,$(ABSTRACT_STAGE)),finish,cts)
 	$(call stage_recipe,abstract,$(abstract_command),$(views)/$(LEVEL).lef,$(if $(filter 6_final,$(ABSTRACT_STAGE)),finish,cts))
 
+# Hand-off views of both levels: GDS, abstract LEF, Liberty at three corners, netlists with and without power pins,
+# SPEF, and SDC by mode and corner. They are taken from the build folder's routed results, sign-off outputs and macro
+# views, or from another build folder: make handoff HANDOFF_INPUTS=/path/to/build
+HANDOFF_INPUTS ?= $(CURDIR)/build
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+handoff_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff_view_ss_100C_1v60 = slow
+handoff_view_tt_025C_1v80 = typical
+handoff_view_ff_n40C_1v95 = fast
+handoff_modes_jet_finder = func shift
+handoff_modes_jet_trigger = func mbist shift
+handoff_srams = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+handoff_macros_jet_trigger = $(foreach sram,$(handoff_srams),$(HANDOFF_INPUTS)/views/sram/$(sram)_$(1).lib) \
+  $(HANDOFF_INPUTS)/views/jet_finder/jet_finder_$(1).lib
+handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(call handoff_macros_$(LEVEL),$(handoff_view_$(1)))
+handoff_out = $(HANDOFF_DIR)/$(LEVEL)
+handoff_logs = $(HANDOFF_DIR)/logs/$(LEVEL)
+handoff_signoff = $(HANDOFF_INPUTS)/signoff/$(LEVEL)
+handoff_session = env HANDOFF_DESIGN=$(LEVEL) HANDOFF_ODB=$(handoff_signoff)/layout/final.odb \
+  HANDOFF_SPEF_DIR=$(handoff_signoff)/parasitics HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/$(LEVEL).sdc \
+  HANDOFF_OUT=$(handoff_out) HANDOFF_WORK=$(handoff_logs) \
+  HANDOFF_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach corner,$(handoff_corners),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty,$(corner))") \
+  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(CURDIR)/flow/write_handoff.tcl
+handoff_files = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).pg.v \
+  $(foreach corner,$(handoff_corners),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef \
+    $(foreach mode,$(handoff_modes_$(LEVEL)),$(LEVEL)_$(mode)_$(corner).sdc))
+.PHONY: handoff handoff-level
+handoff:
+	$(MAKE) --no-print-directory handoff-level LEVEL=jet_finder
+	$(MAKE) --no-print-directory handoff-level LEVEL=jet_trigger
+
+handoff-level:
+	rm -rf $(handoff_out) $(handoff_logs)
+	mkdir -p $(handoff_out) $(handoff_logs)
+	cp $(HANDOFF_INPUTS)/$(LEVEL)/results/sky130hd/$(LEVEL)/base/6_final.gds $(handoff_out)/$(LEVEL).gds
+	cp $(handoff_signoff)/layout/final.v $(handoff_out)/$(LEVEL).v
+	cp $(handoff_signoff)/layout/final.pg.v $(handoff_out)/$(LEVEL).pg.v
+	@for corner in $(handoff_corners); do \
+	  cp $(handoff_signoff)/parasitics/$$corner.spef $(handoff_out)/$(LEVEL)_$$corner.spef || exit 1; \
+	done
+	@# the modes' constraints first, since the timing models are made from the function's
+	@for mode in $(handoff_modes_$(LEVEL)); do for corner in $(handoff_corners); do \
+	  echo "$(LEVEL): constraints of $$mode at $$corner"; \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNERS=$$corner $(handoff_session) \
+	    > $(handoff_logs)/sdc_$${mode}_$$corner.log 2>&1 || \
+	    { tail -5 $(handoff_logs)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(handoff_corners); do \
+	  echo "$(LEVEL): timing model at $$corner"; \
+	  HANDOFF_STEP=liberty HANDOFF_CORNERS=$$corner $(handoff_session) \
+	    > $(handoff_logs)/liberty_$$corner.log 2>&1 || { tail -5 $(handoff_logs)/liberty_$$corner.log; exit 1; }; \
+	done
+	@echo "$(LEVEL): abstract"
+	@HANDOFF_STEP=lef $(handoff_session) > $(handoff_logs)/lef.log 2>&1 || { tail -5 $(handoff_logs)/lef.log; exit 1; }
+	@missing=0; \
+	for file in $(handoff_files); do \
+	  [ -s $(handoff_out)/$$file ] || { echo "$(LEVEL): no $$file"; missing=1; }; \
+	done; \
+	grep -h -E '^(\[)?(WARNING|Warning)' $(handoff_logs)/*.log | sort | uniq -c; \
+	ls -l $(handoff_out); \
+	exit $$missing
+
 # timing report: make timing LEVEL=jet_finder REPORT_STAGE=3_place CORNER=slow MODE=func
 REPORT_STAGE ?= 3_place
 CORNER ?= slow

@@ -53,6 +53,70 @@ Twenty scan chains run from ``scan_in`` to ``scan_out`` on the south edge at 20 
 high. MBIST is started over AXI4-Lite or by a rising edge at ``mbist_start``, and reports on ``mbist_done`` and
 ``mbist_fail`` as the interface specification says.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels under ``build/handoff/jet_trigger`` and ``build/handoff/jet_finder``.
+It takes them from the routed results, the sign-off outputs and the macro views in ``build``, as left by ``make
+signoff``, or from another build folder named by ``HANDOFF_INPUTS``. A view that cannot be written fails the target.
+The top's GDS contains the partitions and the SRAMs. Its netlist and SPEF do not, so timing or simulation of the whole
+block reads the partition's netlist and SPEF under each of ``u_finder0`` to ``u_finder3``, as the flat timing does.
+
+=======================  =========================  ========================================  ====================  ===============
+View                     File                       Generator                                 Corner or mode        SRAM-based
+=======================  =========================  ========================================  ====================  ===============
+layout                   ``LEVEL.gds``              flow, final stage (the top's merged with  \-                    no
+                                                    the partitions' and SRAMs' GDS)
+abstract                 ``LEVEL.lef``              ``flow/write_handoff.tcl``:               \-                    no
+                                                    ``write_abstract_lef``, with the antenna
+                                                    gate area behind each input
+timing model             ``LEVEL_CORNER.lib``       ``flow/write_handoff.tcl``:               ss_100C_1v60,         no
+                                                    ``write_timing_model``, one session per   tt_025C_1v80,
+                                                    corner                                    ff_n40C_1v95; func
+netlist                  ``LEVEL.v``                sign-off export of the final layout       \-                    no
+netlist with power pins  ``LEVEL.pg.v``             sign-off export of the final layout       \-                    no
+parasitics               ``LEVEL_CORNER.spef``      sign-off extraction                       ss_100C_1v60,         no
+                                                                                              tt_025C_1v80,
+                                                                                              ff_n40C_1v95
+constraints              ``LEVEL_MODE_CORNER.sdc``  ``flow/write_handoff.tcl``:               top: func, mbist,     no
+                                                    ``write_sdc`` after the level's own       shift; partition:
+                                                    constraints                               func, shift; each
+                                                                                              at the three corners
+=======================  =========================  ========================================  ====================  ===============
+
+The last column marks a view with figures that rest on the SRAMs' typical-only Liberty, which makes them estimates.
+None of the views has such figures.
+
+The timing models are written from the functional constraints, each corner in an OpenROAD session of its own, because
+with several corners loaded the fast model would take the slow corner's clock-to-output and hide hold misses. Port
+drivers, port loads and the 5% derate are left out, since the chip applies its own to the model's arcs and a driving
+cell would be counted into every arc. The SRAMs' 10% derate stays in. The top's model times the partitions through
+their own abstract views. The session that writes each model counts the port paths that pass an SRAM. There were none
+at any corner for run top-7, so no figure in the models rests on the SRAM Liberty.
+
+Each constraint file holds the level's constraints for one mode as sign-off reads them, written out with every port
+budget referred to a register's clock pin. That register is the one nearest the mean clock arrival at the corner, and
+it is a different register at each corner, so there is one file for each mode and corner.
+
+``make handoff`` was run on the routed results and sign-off outputs of top-7 and finder-5. Every view was written,
+and no session printed a warning. The constraint files equal the constraints that sign-off wrote for each mode and
+corner, apart from the number format, the load unit and the library names in the SRAM derates. With the hand-off
+netlists, the top's SPEF, the partition's SPEF under each instance and the func constraints at ss_100C_1v60, OpenSTA
+gives the setup figures of the flat timing (worst -0.901 ns, total -13.015 ns).
+
+=========================  ================  ================
+View                       jet_trigger       jet_finder
+=========================  ================  ================
+GDS                        131.4 MB          28.6 MB
+LEF                        0.3 MB            0.1 MB
+Liberty, each corner       0.8 MB            0.3 MB
+netlist                    5.2 MB            3.1 MB
+netlist with power pins    7.6 MB            4.7 MB
+SPEF, each corner          58.8 to 61.0 MB   29.0 to 29.6 MB
+SDC, each mode and corner  0.7 MB            0.2 to 0.3 MB
+all views                  332.9 MB          126.8 MB
+=========================  ================  ================
+
 SRAM macro slack
 ----------------
 
