@@ -12,6 +12,8 @@ module jet_accept_queue (
   input  logic queue_pop,
   output logic queue_valid,
   output logic [8:0] queue_base,
+  output logic queue_valid_next,
+  output logic [8:0] queue_base_next,
   input  logic word_read,
   input  logic fifo_clear,
   input  logic last_beat,
@@ -35,6 +37,7 @@ module jet_accept_queue (
   logic room;
   logic [2:0] queue_count;
   logic [2:0] count_after_pop;
+  logic [2:0] count_next;
   logic [8:0] queue_entry [4];
   logic last_valid;
   logic [8:0] last_base;
@@ -76,14 +79,13 @@ module jet_accept_queue (
 
   // accept queue
   assign count_after_pop = queue_count - {2'b0, queue_pop};
+  assign count_next = mbist_start ? 3'd0 : count_after_pop + {2'b0, accept_taken};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       queue_count <= '0;
-    end else if (mbist_start) begin
-      queue_count <= '0;
     end else begin
-      queue_count <= count_after_pop + {2'b0, accept_taken};
+      queue_count <= count_next;
     end
   end
 
@@ -100,6 +102,11 @@ module jet_accept_queue (
 
   assign queue_valid = queue_count != 3'd0;
   assign queue_base = queue_entry[0];
+
+  // head of the next cycle, for the registered read address
+  assign queue_valid_next = count_next != 3'd0;
+  assign queue_base_next = (accept_taken && count_after_pop == 3'd0) ? pair_base :
+                           queue_pop ? queue_entry[1] : queue_entry[0];
 
   // last taken pair
   // The pair is forgotten when the write pointer reaches its base, because that address then holds a later grid.

@@ -76,6 +76,8 @@ module jet_control (
   logic lookup_sector;
   logic queue_valid;
   logic [8:0] queue_base;
+  logic queue_valid_next;
+  logic [8:0] queue_base_next;
   logic queue_pop;
   logic accept_taken;
   logic accept_dropped;
@@ -209,6 +211,8 @@ module jet_control (
     .queue_pop(queue_pop),
     .queue_valid(queue_valid),
     .queue_base(queue_base),
+    .queue_valid_next(queue_valid_next),
+    .queue_base_next(queue_base_next),
     .word_read(fifo_read_enable),
     .fifo_clear(test_finish),
     .last_beat(last_beat),
@@ -225,6 +229,8 @@ module jet_control (
     .stop(mbist_active),
     .queue_valid(queue_valid),
     .queue_base(queue_base),
+    .queue_valid_next(queue_valid_next),
+    .queue_base_next(queue_base_next),
     .queue_pop(queue_pop),
     .read_enable(latency_read_enable),
     .read_address(latency_read_address),

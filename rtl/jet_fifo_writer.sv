@@ -4,6 +4,8 @@ module jet_fifo_writer (
   input  logic stop,
   input  logic queue_valid,
   input  logic [8:0] queue_base,
+  input  logic queue_valid_next,
+  input  logic [8:0] queue_base_next,
   output logic queue_pop,
   output logic read_enable,
   output logic [8:0] read_address,
@@ -17,6 +19,8 @@ module jet_fifo_writer (
   logic [1:0] phase;
   logic [8:0] base;
   logic [1:0] read_phase;
+  logic continuing;
+  logic reading_next;
   logic fetch_valid;
   logic fetch_high;
   logic fetch_last;
@@ -27,9 +31,7 @@ module jet_fifo_writer (
   // Each entry is read twice, once for each 64-bit half, so the capture
   // registers always hold the half that is written next.
   assign queue_pop = queue_valid & !stop & !reading;
-  assign read_enable = queue_pop | (reading & !stop);
   assign read_phase = reading ? phase : 2'd0;
-  assign read_address = reading ? base + {8'b0, phase[1]} : queue_base;
 
   // service of one accept, four reads
   always_ff @(posedge clk or negedge reset_n) begin
@@ -50,6 +52,32 @@ module jet_fifo_writer (
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       base <= queue_base;
+    end
+  end
+
+  // read address and enable, registered a cycle ahead
+  // The macro pins are driven from these registers through the collar mux only. The enable cannot see a test start
+  // in its own cycle, so the read of that cycle may still go out. Its data is never written, because the read
+  // pipeline below is gated with stop.
+  assign continuing = reading & (phase != 2'd3);
+  assign reading_next = !stop & (queue_pop | continuing);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= reading_next | queue_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reading_next) begin
+      read_address <= queue_base_next;
+    end else if (queue_pop) begin
+      read_address <= queue_base;
+    end else begin
+      // phases 2 and 3 read the second entry
+      read_address <= base + 9'd1;
     end
   end
 

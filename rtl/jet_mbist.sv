@@ -20,7 +20,7 @@ module jet_mbist (
 );
 
   localparam logic [1:0] HANDOVER_CYCLES = 2'd2;
-  localparam logic [1:0] FLUSH_CYCLES = 2'd1;
+  localparam logic [1:0] FLUSH_CYCLES = 2'd2;
   localparam logic [8:0] TOP_ADDRESS = 9'd511;
 
   logic pin_synchronized;
@@ -38,9 +38,6 @@ module jet_mbist (
   logic next_descending;
   logic last_address;
   logic read_value;
-  logic compare_full_ahead;
-  logic compare_lower_ahead;
-  logic expect_ahead;
 
   // start from the pin or from the register
   // The register pulse lasts one axi_clk cycle, two clk cycles, so its first clk cycle is the start.
@@ -138,24 +135,21 @@ module jet_mbist (
 
   assign finish = flushing & (wait_count == 2'd0);
 
-  // compare two edges after the read, when the capture registers hold its data
+  // compare enables, one edge after the read
+  // Each collar registers them again beside its capture registers and keeps its own error flag, so a read reaches
+  // the fail flags at the fourth edge after it, and the flush takes two cycles.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      compare_full_ahead <= 1'b0;
-      compare_lower_ahead <= 1'b0;
       compare_full <= 1'b0;
       compare_lower <= 1'b0;
     end else begin
-      compare_full_ahead <= test_read;
-      compare_lower_ahead <= test_read & !test_address[8];
-      compare_full <= compare_full_ahead;
-      compare_lower <= compare_lower_ahead;
+      compare_full <= test_read;
+      compare_lower <= test_read & !test_address[8];
     end
   end
 
   always_ff @(posedge clk) begin
-    expect_ahead <= read_value;
-    compare_expect <= expect_ahead;
+    compare_expect <= read_value;
   end
 
   // results, sticky until the next start

@@ -26,7 +26,10 @@ module jet_sram_512x32 (
   logic [31:0] port1_dout;
   logic [31:0] port0_capture;
   logic [31:0] port1_capture;
+  logic compare_enable;
+  logic compare_value;
   logic [31:0] expected;
+  logic mismatch;
 
   // input mux, function or mbist
   assign port0_select_n = mbist_select ? !(mbist_read | mbist_write) : !write_enable;
@@ -60,7 +63,21 @@ module jet_sram_512x32 (
   assign read_data = port1_capture;
 
   // compare both ports
-  assign expected = {32{mbist_expect}};
-  assign mbist_error = mbist_compare & ((port0_capture != expected) | (port1_capture != expected));
+  // The enable and the expected value come from the controller one edge ahead, and the error is registered here, so
+  // no path carries the wire to the controller and the compare in one cycle. They need no reset, because the
+  // controller's enables are cleared under reset and reach these flops within two edges. The collars' copies are
+  // alike, and keep stops synthesis from merging them into one pair of flops far from most macros.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    compare_enable <= mbist_compare;
+    compare_value <= mbist_expect;
+  end
+
+  assign expected = {32{compare_value}};
+  assign mismatch = (port0_capture != expected) | (port1_capture != expected);
+
+  always_ff @(posedge clk) begin
+    mbist_error <= compare_enable & mismatch;
+  end
 
 endmodule
