@@ -170,8 +170,8 @@ Hand-over
 
 End
   The FIFO is emptied, the reservation and the fill count are cleared, the fail bits are set and ``mbist_done`` rises.
-  ``mbist_done`` and the fail bits hold until the next start or ``rst_n``. The test takes 5,126 cycles from the start
-  cycle to the rise of ``mbist_done``: four cycles of hand-over, 5,120 operations and two cycles for the last compare.
+  ``mbist_done`` and the fail bits hold until the next start or ``rst_n``. The test takes 5,127 cycles from the start
+  cycle to the rise of ``mbist_done``: four cycles of hand-over, 5,120 operations and three cycles for the last compare.
 
 During the test the candidate path keeps working and the ``cand_`` ports carry every list as usual.
 

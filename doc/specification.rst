@@ -101,12 +101,18 @@ Instances                    Macro                                  Use         
 The macros register their inputs on the rising edge, write at the falling edge and give read data after the falling
 edge. Each read port feeds a capture register beside the macro with no logic between, because the read path has only the
 half cycle after the falling edge. Every macro sits behind a wrapper that holds its collar: the muxes that select the
-macro's inputs from the function or from the MBIST controller, and the capture registers, which both read. The kit's
-Liberty for these macros is typical only, so their timing carries a 10% derate and every figure that rests on them is an
-estimate.
+macro's inputs from the function or from the MBIST controller, the capture registers, which both read, and the MBIST
+compare of both ports with its own registers. The kit's Liberty for these macros is typical only, so their timing
+carries a 10% derate and every figure that rests on them is an estimate.
 
 The latency buffer keeps each list for 512 cycles. A sector history of 512 bits, written beside each entry, gives the
 sector of any buffered grid without a macro read, so an accept finds its crossing's pair of entries at once.
+
+The four latency macros stand along the 2.5 mm SRAM column, and their pins need 1.0 ns of setup margin, so their read
+address and read enable come from registers through the collar mux alone. The FIFO writer loads these registers from
+its state of the following cycle and the accept queue's next head, so the reads fall in the same cycles as they would
+with a combinational address. The enable cannot see a test start in its own cycle, so one read may still be issued in
+that cycle. The writer discards its data.
 
 Clocks
 ------
@@ -183,6 +189,14 @@ cycles on the 512-word macros. The 256-word macros run the same sequence and are
 above address 255. Every read uses both ports at once, so port 1 is tested at no cost in cycles. The test from start to
 done takes under 6,000 cycles, whatever the readout receiver does. The sequence, the start and the hand-over of the
 macros are in the interface specification.
+
+The comparison is made in the collars, because the six macros are spread over the 2.5 mm SRAM column and one wire to a
+collar, a 64-bit compare and a wire back do not fit one cycle. The controller registers the compare enable and the
+expected value at the first edge after a read. Each collar registers them again at the edge that loads its capture
+registers, and registers the compare of both ports in its own error flag at the edge after. The controller's fail bits
+collect these flags at the fourth edge after the read. The test therefore ends with a flush of two cycles, so the last
+compare reaches the fail bits at the edge at which ``mbist_done`` rises. A fault in one macro sets that macro's fail bit
+alone.
 
 Floorplan
 ---------
