@@ -9,9 +9,9 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.0
 
-# Clock nets take any layer. Held to met3 to met5, where a 1 mm leg has about 160 ohm against 890 ohm on met1 or met2,
-# they left overflow that the incremental route after repair was still working on after 30 minutes, against 46 s
-# without the restriction (run top-7). The router puts long legs on the upper layers by itself.
+# Clock nets take any layer. With them held to met3 to met5 (about 160 ohm a millimetre against 890 on met1 and met2)
+# and the scripted tree, the incremental route after repair was still clearing overflow after 30 minutes, against 46 s
+# in run top-7 with neither. The restriction stays off until it has been tried alone.
 
 # Global routing goes on where a few edges overflow, and detailed routing and sign-off judge what is left.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
