@@ -25,7 +25,7 @@ module jet_trigger_tb;
   localparam int HISTORY = 16384;
   localparam int LIST_LATENCY = 17;
   localparam int MARCH_CYCLES = 5120;
-  localparam int MBIST_CYCLES = 5126;
+  localparam int MBIST_CYCLES = 5127;
   localparam int MBIST_LIMIT = 6000;
   localparam int NEVER = 1 << 30;
 
@@ -3204,10 +3204,11 @@ module jet_trigger_tb;
     write_register(MBIST_CONTROL_ADDRESS, 32'h0);
     write_lag = axi_write_edge - axi_write_request_edge;
 
-    // the pin rises so that the edge before the end of the test is an axi_clk edge
+    // The pin edge is chosen so that the edge before the end of the test is an axi_clk edge. It is an axi_clk edge
+    // itself only when the test length is even.
     do begin
       next_drive();
-    end while (!axi_phase);
+    end while (axi_phase != (MBIST_CYCLES % 2 == 0));
     mbist_start = 1'b1;
     pin_edge = edge_count + 1;
     mbist_started(pin_edge + 1);
