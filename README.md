@@ -49,7 +49,7 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`. Commit
 | core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (sign-off); top: setup -0.901 ns at ss (MBIST compare into the fail flags), hold -0.044 ns at ff, from the whole `signoff` run | finder-5, top-7 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
-| MBIST | under 6,000 cycles, all macros in parallel | 5,126 cycles | bench `mbist` |
+| MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
 | partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,074 placed, at `CANDIDATES` = 8 (27,915 at 16) | finder-5, finder-2 |
 | top cells | about 14,000 (estimate) | 22,508 synthesized without the partitions (area mapping; 25,284 with the delay recipe in top-1); 453,120 um2 of cells placed and routed | top-7, top-1 |
 | partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
