@@ -40,11 +40,15 @@ module jet_trigger_tb;
     int case_index;
   } grid_item_t;
 
+  // a crossing that may be read from either of two bases carries the second one's words as well
   typedef struct {
     int accept_edge;
     int base;
     logic [63:0] words [4];
     bit maybe;
+    bit either;
+    int other_base;
+    logic [63:0] other_words [4];
   } crossing_t;
 
   typedef struct {
@@ -192,6 +196,8 @@ module jet_trigger_tb;
   bit grid_entry_known [HISTORY];
   logic [127:0] grid_entry [HISTORY];
   logic [991:0] grid_lanes [HISTORY];
+  int list_seen_grid [HISTORY];
+  logic [127:0] list_seen [HISTORY];
 
   // configuration as the bench wrote it
   logic [511:0] config_mask = '0;
@@ -245,6 +251,8 @@ module jet_trigger_tb;
   int beat_last_edge = -1;
   int crossing_first_beat_edge = -1;
   int first_word_delay_min = NEVER;
+  int window_accept_edge = -NEVER;
+  int either_choice = 0;
 
   // mbist model
   mbist_state_t mbist_state = MBIST_IDLE;
@@ -716,12 +724,15 @@ module jet_trigger_tb;
   endfunction
 
   // 1: written since the fill count began, 0: not written, 2: too close to the boundary to say
+  // After a test the count starts with the first list written after mbist_done rises. The list of grid D-17 is the
+  // first whose write data follows that edge, and the list of grid D-18 is presented on it, so its entry may count
+  // either way.
   function automatic int base_written(int base);
     if (fill_after_mbist) begin
-      if (base >= mbist_done_edge + 3) begin
+      if (base >= mbist_done_edge - 17) begin
         return 1;
       end
-      if (base <= mbist_done_edge - 21) begin
+      if (base <= mbist_done_edge - 19) begin
         return 0;
       end
       return 2;
@@ -794,17 +805,19 @@ module jet_trigger_tb;
     grid = accept_edge - config_latency;
     index = slot(grid);
 
-    // the sector history knows the sector only of entries written since the fill count began
+    // The sector history knows the sector only of entries written since the fill count began. A selected entry
+    // that may or may not count is dropped either way when its pair base would not count.
     written = base_written(grid);
-    if (written == 2) begin
-      return UNSURE;
-    end
-    if (written == 1) begin
+    if (written != 0) begin
       if (grid_edge[index] != grid) begin
         return UNSURE;
       end
       base = grid_sector[index] ? grid - 1 : grid;
-      return decide_for_base(accept_edge, base);
+      first = decide_for_base(accept_edge, base);
+      if (written == 2 && first != DROPPED) begin
+        return UNSURE;
+      end
+      return first;
     end
     first = decide_for_base(accept_edge, grid);
     second = decide_for_base(accept_edge, grid - 1);
@@ -827,6 +840,9 @@ module jet_trigger_tb;
     crossing.words[2] = second[63:0];
     crossing.words[3] = second[127:64];
     crossing.maybe = 1'b0;
+    crossing.either = 1'b0;
+    crossing.other_base = base;
+    crossing.other_words = crossing.words;
     return crossing;
   endfunction
 
@@ -879,7 +895,11 @@ module jet_trigger_tb;
       fail($sformatf("bench: directed accept for edge %0d was missed", accept_requests[0].accept_edge));
       void'(accept_requests.pop_front());
     end
-    if (accept_requests.size() > 0 && accept_requests[0].accept_edge == accept_edge) begin
+    if (accept_edge == window_accept_edge) begin
+      issue = 1'b1;
+      last_accept_edge = accept_edge;
+      accepts_issued++;
+    end else if (accept_requests.size() > 0 && accept_requests[0].accept_edge == accept_edge) begin
       request = accept_requests.pop_front();
       outcome = predict_accept(accept_edge, base);
       if (outcome == UNSURE) begin
@@ -1601,6 +1621,8 @@ module jet_trigger_tb;
     seen[123:112] = cand_crossing;
     seen[124] = cand_sector;
     seen[125] = cand_valid;
+    list_seen_grid[index] = grid;
+    list_seen[index] = seen;
     if (cand_valid) begin
       lists_valid++;
       if (first_valid_list_edge < 0) begin
@@ -1726,6 +1748,29 @@ module jet_trigger_tb;
     if (ro_last != (readout_word_index == 3)) begin
       fail($sformatf("ro_last %0d on word %0d of the crossing accepted at edge %0d", ro_last, readout_word_index,
                      head.accept_edge));
+    end
+    if (head.either) begin
+      readout_buffer[readout_word_index] = ro_data;
+      readout_word_index++;
+      if (readout_word_index == 4) begin
+        readout_word_index = 0;
+        head_visible = 1'b0;
+        void'(readout_expected.pop_front());
+        either_choice = 0;
+        if (readout_buffer == head.words) begin
+          either_choice = 1;
+          last_taken_base = head.base;
+        end else if (readout_buffer == head.other_words) begin
+          either_choice = 2;
+          last_taken_base = head.other_base;
+        end else begin
+          fail($sformatf("readout crossing %h %h %h %h of the accept at edge %0d is neither base %0d nor base %0d",
+                         readout_buffer[0], readout_buffer[1], readout_buffer[2], readout_buffer[3], head.accept_edge,
+                         head.base, head.other_base));
+        end
+        last_taken_valid = 1'b1;
+      end
+      return;
     end
     if (head.maybe) begin
       readout_buffer[readout_word_index] = ro_data;
@@ -2154,6 +2199,122 @@ module jet_trigger_tb;
     wait_cycles(LIST_LATENCY + 12);
   endtask
 
+  // all lanes valid with one header, a tower of 7 at each position (16 phi + eta)
+  function automatic grid_item_t tower_item(int positions [4], bit sector, logic [11:0] crossing);
+    int tower [256];
+    grid_item_t item;
+    foreach (tower[i]) begin
+      tower[i] = 0;
+    end
+    foreach (positions[i]) begin
+      tower[positions[i]] = 7;
+    end
+    item = aligned_item(tower);
+    item.lanes[799:784] = {16{sector}};
+    item.lanes[991:800] = {16{crossing}};
+    return item;
+  endfunction
+
+  // Grids sampled before H-4 must give the old list and grids sampled after H+2 the new one, where H is the write's
+  // handshake edge, and each grid in between one of the two. With every_grid set, every grid of the stream is one
+  // whose list the write changes, so both boundaries are tested whatever H turns out to be.
+  task automatic write_window(string what, logic [11:0] address, logic [31:0] value, grid_item_t items [4],
+                              bit every_grid);
+    int write_edge;
+    int index;
+    bit known;
+    string pattern;
+    logic [511:0] mask_before;
+    logic [31:0] thresholds_before;
+    logic [127:0] old_list;
+    logic [127:0] new_list;
+    logic [127:0] seen;
+
+    mask_before = config_mask;
+    thresholds_before = config_thresholds;
+    for (int i = 0; i < 48; i++) begin
+      grid_queue.push_back(items[i % 4]);
+    end
+    wait_cycles(16);
+    write_register(address, value);
+    write_edge = axi_write_edge;
+    drain_grid_queue();
+
+    pattern = "";
+    for (int grid = write_edge - 8; grid <= write_edge + 6; grid++) begin
+      index = slot(grid);
+      known = 1'b0;
+      foreach (items[i]) begin
+        if (grid_lanes[index] === items[i].lanes) begin
+          known = 1'b1;
+        end
+      end
+      if (grid_edge[index] != grid || !known || list_seen_grid[index] != grid) begin
+        fail($sformatf("bench: grid %0d around the %s write is not one of its grids, or gave no list", grid, what));
+        return;
+      end
+      old_list = list_entry(grid_lanes[index], mask_before, thresholds_before);
+      new_list = list_entry(grid_lanes[index], config_mask, config_thresholds);
+      seen = list_seen[index];
+      if (old_list === new_list) begin
+        pattern = {pattern, "-"};
+        if (every_grid) begin
+          fail($sformatf("bench: the %s write does not change the list of grid %0d", what, grid));
+        end else if (seen !== old_list) begin
+          fail($sformatf("list of grid %0d, which the %s write at edge %0d does not concern: %h, expected %h", grid,
+                         what, write_edge, seen, old_list));
+        end
+        continue;
+      end
+      pattern = {pattern, seen === old_list ? "o" : seen === new_list ? "n" : "x"};
+      if (grid < write_edge - 4 && seen !== old_list) begin
+        fail($sformatf("list of grid %0d, sampled %0d edges before the %s write at edge %0d: %h, expected the old %h",
+                       grid, write_edge - grid, what, write_edge, seen, old_list));
+      end else if (grid > write_edge + 2 && seen !== new_list) begin
+        fail($sformatf("list of grid %0d, sampled %0d edges after the %s write at edge %0d: %h, expected the new %h",
+                       grid, grid - write_edge, what, write_edge, seen, new_list));
+      end else if (seen !== old_list && seen !== new_list) begin
+        fail($sformatf("list of grid %0d, within the window of the %s write at edge %0d: %h, neither the old %h %s %h",
+                       grid, what, write_edge, seen, old_list, "nor the new", new_list));
+      end
+    end
+    $display("%s written at edge %0d: grids from %0d to %0d gave %s (o old, n new, - not concerned)", what, write_edge,
+             write_edge - 8, write_edge + 6, pattern);
+  endtask
+
+  task automatic write_windows();
+    grid_item_t items [4];
+    int partitions [4] = '{16 + 5, 80 + 9, 144 + 3, 208 + 12};
+    int column_pair [4];
+
+    for (int word = 0; word < 16; word++) begin
+      write_register(MASK_ADDRESS + 12'(4*word), 32'h0);
+    end
+    write_register(THRESHOLD_ADDRESS, DEFAULT_THRESHOLDS);
+    wait_cycles(12);
+
+    // one tower of 7 per partition, a candidate of sum 7 in each against thresholds of 4 and 8
+    for (int i = 0; i < 4; i++) begin
+      items[i] = tower_item(partitions, 1'(i), 12'(1024 + i / 2));
+    end
+    write_window("SEED_THRESHOLD", THRESHOLD_ADDRESS, 32'h0808_0808, items, 1'b1);
+    write_window("SEED_THRESHOLD", THRESHOLD_ADDRESS, DEFAULT_THRESHOLDS, items, 1'b1);
+
+    // word 2 of each sector covers phi 4 and 5, with a tower in each of its bytes
+    column_pair = '{64 + 2, 64 + 13, 80 + 6, 80 + 10};
+    for (int sector = 0; sector < 2; sector++) begin
+      for (int i = 0; i < 4; i++) begin
+        items[i] = tower_item(column_pair, 1'(sector), 12'(2048 + i));
+      end
+      write_window($sformatf("MASK_SECTOR%0d word 2", sector), MASK_ADDRESS + 12'(32*sector + 8), 32'hFFFF_FFFF, items,
+                   1'b1);
+      for (int i = 0; i < 4; i++) begin
+        items[i] = tower_item(column_pair, 1'(i), 12'(2056 + i / 2));
+      end
+      write_window($sformatf("MASK_SECTOR%0d word 2", sector), MASK_ADDRESS + 12'(32*sector + 8), 32'h0, items, 1'b0);
+    end
+  endtask
+
   task automatic run_datapath();
     logic [127:0] entry;
     int checked_before;
@@ -2230,6 +2391,9 @@ module jet_trigger_tb;
     if (lists_checked - checked_before < 60 || lists_in_write_window - window_before < 60) begin
       fail("bench: too few lists checked around configuration writes");
     end
+
+    section("grids around a write of the thresholds and of one mask word of each sector");
+    write_windows();
     $display("datapath: %0d lists checked in full", lists_checked);
   endtask
 
@@ -2912,6 +3076,236 @@ module jet_trigger_tb;
     check_counters();
   endtask
 
+  // pair base of a selected grid that the rules take, or -1
+  function automatic int taken_base_of(int grid);
+    int base;
+    if (grid_edge[slot(grid)] != grid || !grid_has_lane[slot(grid)]) begin
+      return -1;
+    end
+    base = grid_sector[slot(grid)] ? grid - 1 : grid;
+    if (base_written(base) != 1 || !grid_known(base) || !grid_known(base + 1)
+        || (last_taken_valid && base == last_taken_base)) begin
+      return -1;
+    end
+    return base;
+  endfunction
+
+  // An accept sampled before H-4 selects its grid by the old latency and one sampled after H+2 by the new, where H
+  // is the handshake edge of the latency write. One accept is placed at each offset from H-7 to H+5, with the readout
+  // idle so that both choices are taken. Its crossing is entered once H is known, which is well before its first word.
+  task automatic latency_window();
+    int latencies [2] = '{100, 164};
+    bit covered [13];
+    string choices [13];
+    string summary;
+    int target;
+    int offset;
+    int lag;
+    int accept_edge;
+    int write_edge;
+    int old_latency;
+    int new_latency;
+    int old_base;
+    int new_base;
+    bit written;
+    crossing_t crossing;
+    crossing_t other;
+
+    ready_mode = READY_HIGH;
+    write_latency(latencies[0]);
+    lag = axi_write_edge - axi_write_request_edge;
+    foreach (covered[i]) begin
+      covered[i] = 1'b0;
+      choices[i] = "?";
+    end
+    for (int attempt = 0; attempt < 39; attempt++) begin
+      target = attempt % 13 - 7;
+      if (covered[target + 7]) begin
+        continue;
+      end
+      wait_readout_idle();
+      wait_cycles(8);
+      old_latency = config_latency;
+      new_latency = old_latency == latencies[0] ? latencies[1] : latencies[0];
+      // the write's handshake falls on an axi_clk edge, which follows a cycle with axi_phase high
+      accept_edge = edge_count + 24;
+      if (!phase_at[slot(accept_edge - target - 1)]) begin
+        accept_edge++;
+      end
+      old_base = taken_base_of(accept_edge - old_latency);
+      new_base = taken_base_of(accept_edge - new_latency);
+      if (old_base < 0 || new_base < 0) begin
+        accept_edge += 2;
+        old_base = taken_base_of(accept_edge - old_latency);
+        new_base = taken_base_of(accept_edge - new_latency);
+      end
+      if (old_base < 0 || new_base < 0) begin
+        fail($sformatf("bench: no accept at edge %0d that both latencies take", accept_edge));
+        return;
+      end
+      window_accept_edge = accept_edge;
+      wait_until_edge(accept_edge - target - 3 - lag);
+      axi_write_edge = -1;
+      written = 1'b0;
+      fork
+        begin
+          accept_hold++;
+          write_register(LATENCY_ADDRESS, 32'(new_latency));
+          accept_hold--;
+          written = 1'b1;
+        end
+      join_none
+      while (axi_write_edge < 0) begin
+        @(posedge clk);
+      end
+      write_edge = axi_write_edge;
+      offset = accept_edge - write_edge;
+      if (verbose) begin
+        $display("latency write at edge %0d for an accept at edge %0d, %0d edges from it (meant %0d)", write_edge,
+                 accept_edge, offset, target);
+      end
+
+      crossing = crossing_of(accept_edge, old_base);
+      other = crossing_of(accept_edge, new_base);
+      if (offset > 2) begin
+        crossing = other;
+      end else if (offset >= -4) begin
+        crossing.either = 1'b1;
+        crossing.other_base = new_base;
+        crossing.other_words = other.words;
+      end
+      readout_expected.push_back(crossing);
+      model_taken = saturate(model_taken + 1);
+      if (!crossing.either) begin
+        last_taken_valid = 1'b1;
+        last_taken_base = crossing.base;
+      end
+      while (!written) begin
+        @(posedge clk);
+      end
+      wait_until_edge(accept_edge + 30);
+      wait_readout_idle();
+
+      if (offset >= -7 && offset <= 5 && !covered[offset + 7]) begin
+        covered[offset + 7] = 1'b1;
+        if (crossing.either) begin
+          choices[offset + 7] = either_choice == 1 ? "o" : either_choice == 2 ? "n" : "x";
+        end else begin
+          choices[offset + 7] = offset < -4 ? "O" : "N";
+        end
+      end
+    end
+    window_accept_edge = -NEVER;
+
+    summary = "";
+    foreach (covered[i]) begin
+      summary = {summary, choices[i]};
+      if (!covered[i]) begin
+        fail($sformatf("bench: no accept placed %0d edges from a latency write", i - 7));
+      end
+    end
+    $display("accepts from H-7 to H+5 around latency writes selected by %s (O, N old or new as required, o, n either)",
+             summary);
+    write_latency(DEFAULT_LATENCY);
+    wait_cycles(30);
+    check_counters();
+  endtask
+
+  // Grids with every lane invalid carry sector bits of one and a crossing number on their lanes. Their lists and
+  // their buffer entries hold sector and crossing zero, and an accept that selects one takes it as a sector 0 base.
+  task automatic invalid_grid_accepts();
+    grid_item_t items [$];
+    grid_item_t item;
+    bit accepted [$];
+    bit invalid [$];
+    int found [$];
+    int spacer [4] = '{16 + 5, 96 + 9, 160 + 3, 224 + 12};
+    int crossing;
+    int checked;
+    int taken_before;
+    int accept_edge;
+
+    crossing = 3000;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    for (int group = 0; group < 4; group++) begin
+      for (int i = 0; i < 16; i++) begin
+        items.push_back(tower_item(spacer, 1'(i), 12'(crossing + i / 2)));
+        accepted.push_back(1'b0);
+        invalid.push_back(1'b0);
+      end
+      crossing += 8;
+
+      // a valid sector 0 grid with an invalid partner, an invalid base of a valid sector 1 grid, two invalid grids
+      for (int i = 0; i < 2; i++) begin
+        if ((group == 0 && i == 0) || (group == 1 && i == 1)) begin
+          items.push_back(tower_item(spacer, 1'(i), 12'(crossing)));
+          invalid.push_back(1'b0);
+        end else begin
+          item = idle_item();
+          item.lanes[799:784] = '1;
+          item.lanes[991:800] = {16{12'($urandom_range(1, 4095))}};
+          items.push_back(item);
+          invalid.push_back(1'b1);
+        end
+        accepted.push_back(group < 3);
+      end
+      crossing++;
+    end
+    taken_before = model_taken;
+    foreach (items[i]) begin
+      grid_queue.push_back(items[i]);
+    end
+    while (grid_queue.size() > 0) begin
+      next_drive();
+    end
+
+    foreach (items[i]) begin
+      found.push_back(-1);
+      for (int grid = edge_count + 1; grid > edge_count - 120; grid--) begin
+        if (grid_edge[slot(grid)] == grid && grid_lanes[slot(grid)] === items[i].lanes) begin
+          found[i] = grid;
+          break;
+        end
+      end
+      if (found[i] < 0) begin
+        fail($sformatf("bench: grid %0d of the invalid grid sequence was not driven", i));
+        return;
+      end
+      if (accepted[i]) begin
+        accept_edge = found[i] + config_latency;
+        if (accept_edge <= edge_count + 2) begin
+          fail("bench: accepts on the invalid grid sequence come too late");
+          return;
+        end
+        request_accept(accept_edge, ANY);
+      end
+    end
+    wait_cycles(LIST_LATENCY + 4);
+
+    checked = 0;
+    foreach (items[i]) begin
+      if (invalid[i]) begin
+        if (list_seen_grid[slot(found[i])] != found[i]) begin
+          fail($sformatf("bench: no list seen for invalid grid %0d", found[i]));
+        end else if (list_seen[slot(found[i])] !== '0) begin
+          fail($sformatf("list of grid %0d with every lane invalid: valid %0d sector %0d crossing %0d candidates %h, %s",
+                         found[i], list_seen[slot(found[i])][125], list_seen[slot(found[i])][124],
+                         list_seen[slot(found[i])][123:112], list_seen[slot(found[i])][111:0], "expected all zeros"));
+        end
+        checked++;
+      end
+    end
+    wait_until_edge(found[found.size() - 1] + config_latency + 30);
+    wait_readout_idle();
+    check_counters();
+    $display("accepts: %0d invalid grids checked at the candidate ports, %0d crossings with invalid entries read out",
+             checked, model_taken - taken_before);
+    if (checked != 6 || model_taken - taken_before != 5) begin
+      fail("bench: the invalid grid sequence did not run as planned");
+    end
+  endtask
+
   task automatic run_accepts();
     int release_edge;
     int accept_edge;
@@ -2977,6 +3371,12 @@ module jet_trigger_tb;
     end
     write_latency(DEFAULT_LATENCY);
     wait_cycles(30);
+
+    section("accepts around a write of the accept latency");
+    latency_window();
+
+    section("accepts on grids with every lane invalid");
+    invalid_grid_accepts();
 
     section("FIFO filled with ro_ready low, an accept on every crossing");
     wait_readout_idle();
@@ -3124,6 +3524,91 @@ module jet_trigger_tb;
     check_counters();
   endtask
 
+  // Accepts on every grid from D-26 to D-8 of a test that ended at edge D, until two are taken. Bases up to D-19 were
+  // written before the end and are dropped, bases from D-17 on are taken, and base D-18 is left out. The accepts are
+  // only requested here.
+  task automatic accepts_after_test();
+    int base;
+    int taken;
+    int last_base;
+    int first_edge;
+    int last_edge;
+    string outcomes;
+
+    taken = 0;
+    last_base = -NEVER;
+    outcomes = "";
+    first_edge = mbist_done_edge - 26 + config_latency;
+    last_edge = first_edge;
+    if (mbist_state != MBIST_DONE || first_edge <= edge_count + 1) begin
+      fail("bench: accepts after the test are planned too late");
+      return;
+    end
+    for (int grid = mbist_done_edge - 26; grid <= mbist_done_edge - 8 && taken < 2; grid++) begin
+      if (grid_edge[slot(grid)] != grid || !grid_has_lane[slot(grid)]) begin
+        fail($sformatf("bench: grid %0d after the test is not a valid grid", grid));
+        return;
+      end
+      base = grid_sector[slot(grid)] ? grid - 1 : grid;
+      last_edge = grid + config_latency;
+      if (base == mbist_done_edge - 18) begin
+        outcomes = {outcomes, "?"};
+      end else if (base < mbist_done_edge - 18) begin
+        request_accept(grid + config_latency, DROPPED);
+        outcomes = {outcomes, "d"};
+      end else if (base == last_base) begin
+        request_accept(grid + config_latency, MERGED);
+        outcomes = {outcomes, "m"};
+      end else begin
+        request_accept(grid + config_latency, TAKEN);
+        outcomes = {outcomes, "t"};
+        last_base = base;
+        taken++;
+      end
+    end
+    $display("accepts on grids from %0d to %0d after the test ending at edge %0d: %s", mbist_done_edge - 26,
+             last_edge - config_latency, mbist_done_edge, outcomes);
+  endtask
+
+  // The accept in the cycle before the start cycle is decided before the test and taken, and its crossing is still
+  // queued at the start, so it is discarded and counted. Nothing is read out until after the test.
+  task automatic accept_before_start();
+    int accept_edge;
+    int start_edge;
+    int beats_before;
+    ready_mode = READY_HIGH;
+    wait_readout_idle();
+    wait_cycles(20);
+    beats_before = beats_total;
+    accept_sector(1'b0, TAKEN, accept_edge);
+    start_edge = accept_edge + 1;
+    request_accept(start_edge, DROPPED);
+    request_accept(start_edge + 1, DROPPED);
+
+    // the pin is sampled high first at the accept's edge; the model starts once the accept has been predicted
+    wait_until_edge(start_edge - 2);
+    mbist_start = 1'b1;
+    #(period_ns / 4.0);
+    mbist_started(start_edge);
+    if (readout_expected.size() != 1 || readout_expected[0].accept_edge != accept_edge) begin
+      fail($sformatf("bench: the accept at edge %0d is not the one crossing held at the start", accept_edge));
+      return;
+    end
+    void'(readout_expected.pop_front());
+    model_discarded = saturate(model_discarded + 1);
+    kept_optional = 1'b0;
+    wait_cycles(40);
+    mbist_start = 1'b0;
+    wait_mbist_done();
+    if (beats_total != beats_before) begin
+      fail($sformatf("%0d words read out after an accept in the cycle before the start", beats_total - beats_before));
+    end
+    accepts_after_test();
+    wait_cycles(config_latency);
+    wait_readout_idle();
+    check_counters();
+  endtask
+
   task automatic run_mbist();
     int accept_edge;
     int pin_edge;
@@ -3156,6 +3641,7 @@ module jet_trigger_tb;
     section("accepts after the test");
     request_accept(edge_count + 4, DROPPED);
     request_accept(edge_count + 40, DROPPED);
+    accepts_after_test();
     check_register(MBIST_STATUS_ADDRESS);
     check_register(MBIST_CONTROL_ADDRESS);
     accept_edge = accept_edge_for_sector(mbist_done_edge + config_latency + 8, 1'b0);
@@ -3232,11 +3718,14 @@ module jet_trigger_tb;
       fail($sformatf("bench: MBIST_CONTROL written at edge %0d, meant for %0d", axi_write_edge, end_edge - 1));
     end
     wait_mbist_done();
-    wait_cycles(20);
+    accepts_after_test();
     check_register(MBIST_STATUS_ADDRESS);
     check_register(MBIST_CONTROL_ADDRESS);
     wait_readout_idle();
     check_counters();
+
+    section("an accept in the cycle before the start cycle, accepts on the first grids written after the test");
+    accept_before_start();
 
     section("a start pin edge under rst_n is ignored");
     next_drive();
