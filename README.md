@@ -25,8 +25,8 @@ open:
 |---|---|
 | specification, interface, review table | written; second review cases entered |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen (see RTL freeze below) |
-| bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels |
-| mutants | bars met at both levels; no survivor in the partition's draw; one in the top's control draw, the MBIST flush flag raised at element 0 instead of 5, which changes no port because it only clears FIFO pointers that nothing reads during a test |
+| bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels; directed checks of the grids and accepts around writes of the thresholds, masks and accept latency, of accepts at an MBIST start and on the first entries written after a test, and of the headers of grids with every lane invalid, at the candidate ports and in the entries read out; no known misses |
+| mutants | bars met at both levels; no survivor in the partition's draw; one in the top's control draw, the MBIST flush flag raised at element 0 instead of 5. It changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle, so the test ends in the same state |
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
 | top floorplan | input band widened from 250 to 430 um after the trial global routes of top-1 (115,337 overflows) and top-2 (26,120); no rows in the channels between partitions; placed at a density of 0.35 without the placer's timing and routability modes; tower mask words placed by script beside their lanes, after which global routing ends without overflow (top-7) |
