@@ -148,8 +148,8 @@ Start
   A start by the register and by the pin in the same cycle gives one test.
 
 Duration
-  The interface specification (section MBIST) gives 5,126 ``clk`` cycles from the start cycle to the rise of
-  ``mbist_done``, counted as four cycles of hand-over, the operations above and two cycles for the last compare. The
+  The interface specification (section MBIST) gives 5,127 ``clk`` cycles from the start cycle to the rise of
+  ``mbist_done``, counted as four cycles of hand-over, the operations above and three cycles for the last compare. The
   testbench measures the count in its ``mbist`` run. The requirement is under 6,000 cycles, and a test program that does
   not watch ``mbist_done`` can read the result 6,000 cycles after the start.
 
