@@ -1,5 +1,23 @@
-# The flow's own repair after global routing works to the rule itself, and detailed routes longer than their guides
-# left 622 nets over it in run top-7. A second round here works to 70% of each ratio.
-repair_antennas -iterations 5 -ratio_margin 30
+# repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# The flow's antenna repair works to the rule itself, and detailed routes longer than their guides left 622 nets over
+# it in run top-7. This one works to 70% of each ratio.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators

@@ -9,12 +9,15 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.0
 
-# Clock nets take any layer. With them held to met3 to met5 (about 160 ohm a millimetre against 890 on met1 and met2)
-# and the scripted tree, the incremental route after repair was still clearing overflow after 30 minutes, against 46 s
-# in run top-7 with neither. The restriction stays off until it has been tried alone.
-
 # Global routing goes on where a few edges overflow, and detailed routing and sign-off judge what is left.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+
+# The flow's own repair after global routing ends each round with an incremental route that may not leave overflow.
+# With 331 edges over by one or two in the input band, that route was still running after 20 minutes in run top-8
+# (46 s in run top-7, which had none). The repair and the antenna repair run in antennas.tcl instead, where the
+# incremental routes allow the overflow that the first route allowed.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 
 # The router gives up the clock nets' double spacing one round of 30 iterations at a time while overflow is left, and
 # in top-6 it was still in its fourth round after an hour. The clock nets route at normal spacing from the start.
