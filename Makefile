@@ -209,8 +209,8 @@ sim-checks-bad-input:
 flat-checks-bad-input:
 	scripts/flat_checks_bad_input.sh
 
-# Sign-off from a clean checkout: both levels to GDS, the partition's views, the signoff command at both levels, then
-# the project's own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off from a clean checkout: both levels to GDS, the partition's views, the signoff command at both levels, the
+# project's own checks, the chain table and the hand-off views. Every step runs, and the target fails if any failed.
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -220,6 +220,8 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) flat-checks || status=1; \
+	$(MAKE) scan-chains || status=1; \
+	$(MAKE) handoff || status=1; \
 	for level in jet_finder jet_trigger; do \
 	  LEVEL=$$level DATABASE=build/$$level/results/sky130hd/$$level/base/6_final.odb CONFIG=flow/$$level/config.mk \
 	    openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \

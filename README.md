@@ -24,7 +24,7 @@ open:
 
 | Item | State |
 |---|---|
-| specification, interface, review table | written; second review cases entered |
+| specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases, fixed or listed) |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen (see RTL freeze below) |
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels; directed checks of the grids and accepts around writes of the thresholds, masks and accept latency, of accepts at an MBIST start and on the first entries written after a test, and of the headers of grids with every lane invalid, at the candidate ports and in the entries read out; no known misses |
 | mutants | bars met at both levels; no survivor in the partition's draw; one in the top's control draw, the MBIST flush flag raised at element 0 instead of 5. It changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle, so the test ends in the same state |
@@ -37,7 +37,7 @@ open:
 | scan shift simulation | passes on both levels' final netlists: 20 chains, 1,522 cycles (top-7) |
 | flat timing, insertion and skew, SRAM slack table, IR split | run on both levels' sign-off outputs (top-7): 110 passed, 13 failed; setup -0.901 ns, hold -0.116 ns at ff, insertion 7.04 ns, skew 2.6 ns at ss, SRAM slack down to -0.063 ns (estimate) |
 | antennas into the partitions | modelled: the abstract LEF carries on each input pin the gate area that the pin drives inside (summed from the cell LEF by `flow/write_abstract.tcl`), so the top's antenna repair sees the wires into the partitions (top-7) |
-| RTL freeze | declared: the RTL as of commit 078d0c4 (`CANDIDATES` = 8) is frozen, with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um (5.80 mm2). Later changes to the RTL come as ECO patches |
+| RTL freeze | declared at commit 078d0c4 (`CANDIDATES` = 8), with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um (5.80 mm2). During closure the top's RTL changed once, at commit 3b8ba57, for two timing misses of top-7 that its message quotes: the MBIST compare and error flag now sit in each collar (the test takes 5,127 cycles), and the latency RAMs' read address and enable are registered a cycle ahead. The partition's RTL and the outline are unchanged. Changes asked for after release come as ECO patches |
 | open items | listed in `signoff/pending` with their figures |
 
 ## Targets against results
@@ -82,5 +82,7 @@ synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 | `make abstract-jet_finder` | partition LEF and Liberty, one corner per session |
 | `make place-jet_trigger` | top stages (need the partition's views) |
 | `signoff run signoff/jet_finder.toml` | the whole sign-off of a level |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, Hand-off views) |
+| `make scan-chains` | the chain table of the test description, traced from both final netlists |
 
 `build/` holds every result and is never committed.
