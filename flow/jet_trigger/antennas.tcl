@@ -1,6 +1,8 @@
-# repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes
+# Repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes. The margins
+# are wider than at placement, because the antenna diodes put on afterwards took 102 pins over the slew limit at
+# margins of 30 (run top-8).
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -slew_margin 50 -cap_margin 50 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -15,6 +17,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # it in run top-7. This one works to 70% of each ratio.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
+
+# what the diodes left over the slew and capacitance limits
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing

@@ -28,9 +28,12 @@ proc registers_behind {net driver} {
   return $found
 }
 
-# Each SRAM clock pin joins the leaf net of the nearest register that captures its port's read data, found as a load
-# of the port's dout nets. Macro and capture register then share a leaf buffer, which keeps the half-cycle read path
-# whole.
+# Each SRAM clock pin gets a clkbuf_16 of its own beside it, driven from the same net as the leaf buffer of the
+# nearest register that captures its port's read data, found as a load of the port's dout nets. Macro and capture
+# register are then one stage apart from the same point, and balancing below treats the pin as a group of its own.
+# Hung on the capture register's leaf net itself, latency RAM 0's clk0 took 0.77 ns of slew at ss through 200 um of
+# wire (run top-8).
+set sram_index 0
 foreach entry $late_clock_pins {
   lassign $entry inst_name pin
   set inst [$block findInst $inst_name]
@@ -58,9 +61,27 @@ foreach entry $late_clock_pins {
   if {$best_net eq ""} {
     error "clock attach: no capture register found for $inst_name/$pin"
   }
-  [$inst findITerm $pin] connect $best_net
-  puts "clock attach: $inst_name/$pin on [$best_net getName], [ord::dbu_to_microns $best_distance] um from its register"
+  foreach iterm [$best_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set upstream [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_sram_$sram_index]
+  set buffer_net [odb::dbNet_create $block clock_sram_${sram_index}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm X] connect $buffer_net
+  [$inst findITerm $pin] connect $buffer_net
+  foreach {supply net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $net_name]
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "clock attach: $inst_name/$pin behind clock_sram_$sram_index on [$upstream getName], beside the leaf of a\
+    register [ord::dbu_to_microns $best_distance] um away"
+  incr sram_index
 }
+detailed_placement
 
 # A partition's own tree delay is the middle of the clock tree paths in its slow view.
 proc partition_latency {} {
@@ -85,7 +106,7 @@ proc leaf_groups {own_latency} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [[$inst getMaster] getName]
     set arrival [get_property $pin arrival_max_rise]
-    if {[string match sky130_sram_* $master] || $arrival eq ""} {
+    if {$arrival eq ""} {
       continue
     }
     if {$master eq "jet_finder"} {

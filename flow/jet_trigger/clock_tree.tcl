@@ -162,8 +162,9 @@ foreach iterm $register_pins {
   dict lappend tap pins $iterm
   lset taps $best $tap
 }
-# A tap of more than 300 registers is split by height into taps of equal share on one branch. The tree builder grew
-# six levels below the 685 registers of the input band's third row, one more than below the smaller taps.
+# A tap of more than 300 registers is split by height into taps of equal share, each on a branch of its own. The tree
+# builder grew six levels below the 685 registers of the input band's third row, one more than below the smaller taps,
+# and one branch driving three taps 420 um apart had 0.64 ns of slew at ss (run top-8).
 proc centroid {pins} {
   set sum_x 0.0
   set sum_y 0.0
@@ -182,8 +183,6 @@ foreach tap $taps {
     continue
   }
   set name [dict get $tap name]
-  set branch [add_clock_buffer clock_branch_$name [lindex $row_hubs [dict get $tap row]] $spine_x \
-    [lindex $row_centres [dict get $tap row]]]
   set parts [expr {([llength $pins] + 299) / 300}]
   set pins [lsort -command {apply {{a b} {
     expr {[lindex [centre_of [$a getInst]] 1] < [lindex [centre_of [$b getInst]] 1] ? -1 : 1}
@@ -192,6 +191,8 @@ foreach tap $taps {
   for {set part 0} {$part < $parts} {incr part} {
     set slice [lrange $pins [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
     lassign [centroid $slice] x y
+    set branch [add_clock_buffer clock_branch_${name}_$part [lindex $row_hubs [dict get $tap row]] $spine_x \
+      [lindex $row_centres [dict get $tap row]]]
     set tap_net [add_clock_buffer clock_tap_${name}_$part $branch $x $y]
     foreach iterm $slice {
       $iterm disconnect
