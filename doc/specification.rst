@@ -284,8 +284,8 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   is the height of one partition, split halfway across the channels). In each row a branch buffer drives each
   partition's clock pin directly, and one branch buffer for each column drives the leg to that column's taps. Every
   register on ``clk`` joins its nearest tap, the phase register and the ``axi_phase`` register included, so no
-  register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height), and each tap
-  buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
+  register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height, each part on
+  a branch of its own), and each tap buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
   1.1 mm on met3 to met5.
 
 ``axi_clk``
@@ -298,8 +298,9 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   trunk.
 
 SRAM clock pins
-  Each SRAM clock pin joins the leaf net of the nearest register that captures the same port's read data, so macro and
-  capture register share a leaf buffer.
+  Each SRAM clock pin has a ``clkbuf_16`` of its own beside it, driven from the same net as the leaf buffer of the
+  nearest register that captures the same port's read data, so macro and capture register are one stage apart from
+  the same point. Balancing treats the pin as a group of its own.
 
 Leaf balancing
   The leaves differ because the tap trees, the gates and the partitions' own trees differ in depth. After the tree is
