@@ -299,5 +299,113 @@ if {$mode in {func mbist}} {
   close $table
 }
 
+# Worst slack through the partition pins by port group, for the partition budget table of the specification. An input
+# group's paths enter the partition through its pins and an output group's leave through them. Hierarchical pins carry
+# no slack of their own, so each pin is judged by the leaf pins beyond it (inside for an input, outside for an output).
+# No data path runs through clk, so that group takes the paths that start or end at the partition's registers.
+set port_groups {
+  grid {grid_tower[*] grid_valid rst_n}
+  configuration {seed_threshold[*] partition_index[*]}
+  candidates {cand_sum[*] cand_position[*] cand_valid}
+  scan_in {scan_in[*]}
+  scan_out {scan_out[*]}
+  clk {clk}
+}
+set sides min
+if {$::env(FLAT_ROLE) eq "slow"} {
+  set sides {max min}
+}
+
+# Slack, startpoint and endpoint of the worst path that a search finds, or of the given one where that is worse. The
+# paths of one search are freed by the next, so only their figures are kept.
+proc worst_path {search {worst ""} {startpoint ""} {endpoint ""}} {
+  foreach path [find_timing_paths {*}$search -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set startpoint [get_full_name [get_property $path startpoint]]
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $startpoint $endpoint]
+}
+
+set clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $pin}]
+set data_pins [lmap pin [all_registers -edge_triggered -data_pins] {get_full_name $pin}]
+set table [open $out/partition_pins.txt w]
+puts $table [join {instance group check pins tied untimed slack startpoint endpoint tied_ports untimed_ports} \t]
+foreach partition $partitions {
+  set instance [get_full_name $partition]
+  set launch [lsearch -all -inline -glob $clock_pins $instance/*]
+  set capture [lsearch -all -inline -glob $data_pins $instance/*]
+
+  foreach group [dict keys $port_groups] {
+    set pins {}
+    foreach port [dict get $port_groups $group] {
+      lappend pins {*}[get_pins -quiet $instance/$port]
+    }
+
+    # leaf pins beyond each partition pin
+    set beyond {}
+    foreach pin $pins {
+      set inward [expr {[get_property $pin direction] eq "input"}]
+      set leaves {}
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [sta::net_load_pins $net] {
+          if {[string match $instance/* [get_full_name $load]] == $inward} {
+            lappend leaves $load
+          }
+        }
+      }
+      dict set beyond [get_full_name $pin] $leaves
+    }
+
+    foreach side $sides {
+      set live {}
+      set tied {}
+      set untimed {}
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        set port [regsub {\[\d+\]$} [string range $name [string length $instance/] end] ""]
+        set leaves [dict get $beyond $name]
+        if {[llength $leaves] > 0 && [sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
+          lappend tied $port
+          continue
+        }
+        lappend live $pin
+        set timed 0
+        foreach leaf $leaves {
+          set slack [get_property $leaf slack_$side]
+          if {$slack ne "" && abs($slack) < 1e20} {
+            set timed 1
+          }
+        }
+        if {!$timed && $group ne "clk"} {
+          lappend untimed $port
+        }
+      }
+
+      set worst {}
+      if {$group eq "clk" && [llength $live] > 0} {
+        set worst [worst_path [list -from [get_pins $launch] -path_delay $side]]
+        set worst [worst_path [list -to [get_pins $capture] -path_delay $side] {*}$worst]
+      } elseif {[llength $live] > 0} {
+        set worst [worst_path [list -through $live -path_delay $side]]
+      }
+      lassign $worst slack startpoint endpoint
+      if {$slack ne ""} {
+        set slack [ns $slack]
+      }
+      set check [dict get {max setup min hold} $side]
+      set fields [list $instance $group $check [llength $pins] [llength $tied] [llength $untimed] $slack $startpoint]
+      lappend fields $endpoint [join [lsort -unique $tied] ,] [join [lsort -unique $untimed] ,]
+      puts $table [join $fields \t]
+      puts "note  partition pins $instance $group $check: slack [expr {$slack eq "" ? "none" : "$slack ns"}],\
+        [llength $pins] pins, [llength $tied] tied, [llength $untimed] untimed"
+    }
+  }
+}
+close $table
+
 puts "flat timing session $mode $corner complete with $failures failures"
 exit [expr {$failures > 0}]
