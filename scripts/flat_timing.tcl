@@ -351,6 +351,9 @@ foreach partition $partitions {
       set inward [expr {[get_property $pin direction] eq "input"}]
       set leaves {}
       foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net eq "NULL"} {
+          continue
+        }
         foreach load [sta::net_load_pins $net] {
           if {[string match $instance/* [get_full_name $load]] == $inward} {
             lappend leaves $load
@@ -368,7 +371,13 @@ foreach partition $partitions {
         set name [get_full_name $pin]
         set port [regsub {\[\d+\]$} [string range $name [string length $instance/] end] ""]
         set leaves [dict get $beyond $name]
-        if {[llength $leaves] > 0 && [sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
+
+        # nothing beyond the pin
+        if {[llength $leaves] == 0} {
+          lappend untimed $port
+          continue
+        }
+        if {[sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
           lappend tied $port
           continue
         }
