@@ -380,3 +380,21 @@ Partition ports                                  Input delay (ns)         Output
 ``scan_in`` in func, shift                       0.0 to 8.0, 0.0 to 20.0
 ``scan_out`` in func, shift                                               0.0 to 8.0, 0.0 to 20.0
 ===============================================  =======================  =======================
+
+The partition's own sign-off holds its side of each budget. Flat timing of both levels shows whether the two sides fit
+together on the final layouts. It reads the routed netlists and SPEF of the top and of the partition under every
+instance, and finds the worst path through the partition pins of each group on each instance. An input group's paths
+enter the partition through its pins and an output group's paths leave through them. No data path runs through
+``clk``, so its row gives the paths that start or end at the partition's registers. The partition has no memory and runs
+its functional constraints in mbist. Setup is taken at ss_100C_1v60 and hold at ff_n40C_1v95, each as the worst of the
+four instances, and a budget holds when both slacks are zero or more. The slack belongs to the whole path, so it shows
+that the top's wire and the partition's logic fit in the cycle together but not where the path crosses the pin.
+
+.. include:: partition_budgets.rst
+
+The rows that do not hold in run top-7 with finder-5 are one path, the synchronized reset from the top's core
+synchronizer into the reset pins of the partition's registers (recovery, -0.586 ns at ``u_finder0`` and -0.329 ns at
+``u_finder3``). Times are from the launching edge at the ``clk`` pin, at ss. The reset leaves the synchronizer at
+6.69 ns and reaches the first cell inside ``u_finder0`` at 15.65 ns, and the capturing register's clock arrives 4.42 ns
+after its own edge. The top's side thus takes about 11.2 ns of its 8.0 ns, and the partition's side about 2.1 ns (a
+hold delay cell and the input buffer) of its 4.1 ns.
