@@ -199,8 +199,13 @@ scan-shift-jet_finder:
 four-state:
 	scripts/four_state_simulation.sh
 
+# RUN names the run whose sign-off outputs are timed, in the generated tables of the SRAM slack and partition budgets
+RUN ?= this build
 flat-checks:
-	status=0; scripts/flat_timing.sh || status=1; python3 scripts/ir_split.py || status=1; exit $$status
+	status=0; scripts/flat_timing.sh || status=1; python3 scripts/ir_split.py || status=1; \
+	python3 scripts/sram_slack_table.py --run "$(RUN)" --output doc/sram_slack.rst || status=1; \
+	python3 scripts/partition_budget_table.py --run "$(RUN)" --output doc/partition_budgets.rst || status=1; \
+	exit $$status
 
 # the same checks on damaged copies of their inputs, each of which must fail
 sim-checks-bad-input:
