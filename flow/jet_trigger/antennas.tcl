@@ -1,8 +1,6 @@
-# Repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes. The margins
-# are wider than at placement, because the antenna diodes put on afterwards took 102 pins over the slew limit at
-# margins of 30 (run top-8).
+# repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes
 estimate_parasitics -global_routing
-repair_design -slew_margin 50 -cap_margin 50 -verbose
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -18,7 +16,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
-# what the diodes left over the slew and capacitance limits
+# What the diodes left over the slew and capacitance limits, 102 pins at global route in run top-8. Margins of 50 in
+# the repair before the diodes would spare this one, but that repair had done 1,000 of 39,000 nets in 17 minutes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 global_route -start_incremental
