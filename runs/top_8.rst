@@ -66,3 +66,52 @@ input band between y = 1,390 and 1,970 um::
 and the flow's incremental route after repair again ran for over 20 minutes, so the cause is the overflow and not the
 layer restriction. The run was stopped there, and the repair after global routing now runs in the hook after it, with
 overflow allowed in its incremental routes as in the first pass, followed by the antenna repair at 70% of each ratio.
+
+With the layer adjustments of met2 to met4 lowered to 0.1 (the top's cells fill about a tenth of its area), the first
+pass ended without overflow in 79 s, and the repair and antenna repair in the hook took 9 minutes::
+
+  Total          2200534        677052           30.77%             0 /  0 /  0
+  [INFO GRT-0015] Inserted 2731 diodes.          (first of five rounds at 70% of each ratio)
+  worst slack max 0.01
+  worst slack min 0.02
+
+The slew report after the antenna repair still listed 102 pins, most of them diodes, and three tap buffers on one
+branch at 0.64 ns. Detailed routing ended without violations after 18 iterations (about 60 minutes with 8 threads),
+and its own antenna check found 292 nets.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on the final database of this run (commit 904fcc8 for the flow; the later commits up to
+d4c6d9c changed only the clock script, the hook after global routing and documents, which this database predates):
+``SIGNOFF FAIL jet_trigger (not signed off): 23 passed; failed: routing, drc, levels; open: antenna, slack, clocks,
+electrical, record``. LVS passes. Routing and DRC are clean, and fail only because their pending rows were still
+listed. ``levels`` fails because the partition's sign-off report predates the RTL change (its bench is the top's);
+the partition's whole run was made again after this one.
+
+==============================  ==============================  ==============================
+Figure                          top-7                           top-8
+==============================  ==============================  ==============================
+setup at ss                     -0.901 ns (MBIST compare)       -0.877 ns (input stage, 42)
+hold at ff                      -0.044 ns                       -0.020 ns (3 endpoints)
+mean clock latency              \-                              4.80 ns
+port register skew              1.53 ns (axi_clk)               0.46 ns, passes
+clock pin slew at tt            1,470 ps                        480 ps (175 pins over 150)
+slew misses at ss               424                             555 (352 on diodes)
+antenna nets                    622                             292
+DRC, router violations          1, 1                            0, 0
+cell area                       453,120 um2                     455,888 um2
+==============================  ==============================  ==============================
+
+The MBIST compare and the latency RAM read address no longer appear among the worst paths. The new setup miss runs from
+a lane valid register through the alignment check to the masked grid registers, 11.4 ns of logic and wire over the
+height of the input band, and its capture clock came 0.53 ns before its launch clock, because one branch drove two
+taps of the same row 300 um apart with 0.50 ns of slew at ss::
+
+  clock_branch_input_row1/X    390.05 fF   0.5029    2.9708
+  clock_tap_input_row1_0/X                            4.0166   (launch side)
+  clock_tap_input_row1_1/X                            3.6339   (capture side)
+
+The clock pin slew misses at tt are on leaf nets that also drove an SRAM clock pin 200 um away. Both causes were
+fixed in the clock script before run top-9 (a branch for each part of a split tap, and a buffer beside each SRAM
+clock pin), which was started from this run's placement.
