@@ -15,12 +15,11 @@ The scan chains, test pins and MBIST are described for the test engineer in *Jet
 
 ## Status
 
-The design is **not signed off**. The partition has been routed to GDS and is signed off at its own level: the whole
-`signoff` run gave SIGNOFF PASS (run finder-5, commit fc60f55, and again on the same database at commit 9415da2). The
-top level has been routed to GDS with the partitions' and SRAMs' GDS merged (run top-7, commit 0e7133a), and its whole
-`signoff` run has been made: SIGNOFF FAIL, on timing, slew, clock skew, antennas and one met4 spacing (DRC and the router
-both), as listed below and in `signoff/pending`; LVS passes. What is closed and
-open:
+The design is **not signed off**. The partition is routed to GDS and signed off at its own level (whole `signoff` run
+SIGNOFF PASS, run finder-5, commit fc60f55). The top level is routed to GDS with the partitions' and SRAMs' GDS merged,
+now with a scripted clock spine (run top-8, commit 904fcc8); its whole `signoff` run gives SIGNOFF FAIL on an input
+stage setup path, small hold misses, slew on antenna diodes, antennas and clock pin slew, as listed below and in
+`signoff/pending`; DRC, LVS and routing are clean. What is closed and open:
 
 | Item | State |
 |---|---|
@@ -31,8 +30,8 @@ open:
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv` |
 | top floorplan | input band widened from 250 to 430 um after the trial global routes of top-1 (115,337 overflows) and top-2 (26,120); no rows in the channels between partitions; placed at a density of 0.35 without the placer's timing and routability modes; tower mask words placed by script beside their lanes, after which global routing ends without overflow (top-7) |
-| top clock tree | scripted trunk of three buffers, hung SRAM, partition and divider pins, each partition pin behind a buffer of its own, clock gates moved to their registers: `clk` registers 5.28 ns mean at ss, `axi_clk` registers 5.61 ns, partition pins 2.76 to 3.51 ns (top-7, placement parasitics, estimates) |
-| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-7): global route without overflow, detailed route without violations; whole `signoff` run FAIL: setup -0.90 ns (MBIST compare), hold -0.044 ns at ff, 424 slew misses at ss (most on antenna diodes), 622 antenna nets (routed without the repair rounds after detailed routing), one met4 spacing, AXI port register skew 1.53 ns; structure and crossing misses were configuration and are fixed in `signoff/jet_trigger.toml` |
+| top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: trunk, four row hubs, a branch for each tap and each partition pin, taps of at most 300 registers with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run). Leaf groups 4.90 to 5.24 ns at ss at placement parasitics on the top-8 placement (estimates); sign-off of top-8: mean clock latency 4.80 ns, port register skew 0.46 ns (passes), clock pin slew at tt over 150 ps on 175 pins |
+| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-8): global route without overflow, detailed route without violations, DRC and LVS clean in `signoff`; whole `signoff` run FAIL: setup -0.877 ns at ss (input stage, 42 endpoints), hold -0.020 ns at ff, 555 slew misses at ss (352 on antenna diodes), 292 antenna nets, clock pin slew at tt; `routing` and `drc` failed only on their stale pending rows, and `levels` because the partition's report predated the RTL change (rerun since) |
 | four-state simulation | passes on the RTL, in CI (`scripts/four_state_simulation.sh`) |
 | scan shift simulation | passes on both levels' final netlists: 20 chains, 1,522 cycles (top-7) |
 | flat timing, insertion and skew, SRAM slack table, IR split | run on both levels' sign-off outputs (top-7): 110 passed, 13 failed; setup -0.901 ns, hold -0.116 ns at ff, insertion 7.04 ns, skew 2.6 ns at ss, SRAM slack down to -0.063 ns (estimate) |
