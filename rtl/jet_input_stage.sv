@@ -23,6 +23,8 @@ module jet_input_stage
   logic [PHI_COLUMNS*CROSSING_BITS-1:0] lane_crossing_q;
   logic [PHI_COLUMNS-1:0] first_valid;
   logic lower_valid;
+  logic lane_lower_valid;
+  logic lane_reference_sector;
   logic reference_sector;
   logic [CROSSING_BITS-1:0] reference_crossing;
   logic [CROSSING_BITS:0] lane_tag;
@@ -40,13 +42,27 @@ module jet_input_stage
     lane_crossing_q <= lane_crossing;
   end
 
+  // sector of the lowest valid lane at the ports
+  always_comb begin
+    lane_lower_valid = 1'b0;
+    lane_reference_sector = 1'b0;
+    for (int lane = 0; lane < PHI_COLUMNS; lane++) begin
+      lane_reference_sector = lane_reference_sector | (lane_valid[lane] & !lane_lower_valid & lane_sector[lane]);
+      lane_lower_valid = lane_lower_valid | lane_valid[lane];
+    end
+  end
+
   // The lane valids are held clear in reset, so the lanes change nothing while rst_n is low
   // and the first sample is taken at the edge after its release.
+  // The grid's sector is registered beside them, with the same reset, so that the mask select
+  // starts at a flop and is not behind the lane priority in the masked grid cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid_q <= '0;
+      reference_sector <= 1'b0;
     end else begin
       lane_valid_q <= lane_valid;
+      reference_sector <= lane_reference_sector;
     end
   end
 
@@ -59,12 +75,10 @@ module jet_input_stage
     end
   end
 
-  // reference sector and crossing
+  // reference crossing
   always_comb begin
-    reference_sector = 1'b0;
     reference_crossing = '0;
     for (int lane = 0; lane < PHI_COLUMNS; lane++) begin
-      reference_sector = reference_sector | (first_valid[lane] & lane_sector_q[lane]);
       reference_crossing = reference_crossing | ({CROSSING_BITS{first_valid[lane]}} & lane_crossing_q[CROSSING_BITS*lane +: CROSSING_BITS]);
     end
   end
