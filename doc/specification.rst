@@ -66,7 +66,7 @@ launches its list at the ``cand_`` ports.
 =======  ===============  =====================================================================
 Edge     Where            Stage
 =======  ===============  =====================================================================
-0        input band       lane registers at the pins
+0        input band       lane registers at the pins, the grid's sector from the lowest valid lane
 1        input band       masking by the grid's sector, lane alignment check, masked grid
 2        partition        input registers at the west pins
 3        partition        phi sums over three columns, 6 columns by 16 eta, 5 bits
