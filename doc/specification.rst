@@ -393,9 +393,6 @@ that the top's wire and the partition's logic fit in the cycle together but not 
 
 .. include:: partition_budgets.rst
 
-The rows that do not hold in run top-7 with finder-5 are one path, the synchronized reset from the top's core
-synchronizer into the reset pins of the partition's registers (recovery, -0.586 ns at ``u_finder0`` and -0.329 ns at
-``u_finder3``). Times are from the launching edge at the ``clk`` pin, at ss. The reset leaves the synchronizer at
-6.69 ns and reaches the first cell inside ``u_finder0`` at 15.65 ns, and the capturing register's clock arrives 4.42 ns
-after its own edge. The top's side thus takes about 11.2 ns of its 8.0 ns, and the partition's side about 2.1 ns (a
-hold delay cell and the input buffer) of its 4.1 ns.
+Every row holds in run top-9. In run top-7, with the stock clock tree, the synchronized reset from the top's core
+synchronizer into the reset pins of the partition's registers missed recovery by 0.586 ns at ``u_finder0`` and
+0.329 ns at ``u_finder3``, and the top's side of the path took about 11.2 ns of its 8.0 ns.
