@@ -165,6 +165,9 @@ clean:
 # per level: make place-jet_finder
 $(foreach level,$(LEVELS),$(foreach target,$(targets),$(eval $(target)-$(level): ; @$$(MAKE) --no-print-directory $(target) LEVEL=$(level))))
 
+# RUN names the run whose outputs the generated tables come from (chains, SRAM slack, partition budgets)
+RUN ?= this build
+
 # bench vectors from the reference model, at the package's CANDIDATES
 candidates = $(shell sed -n 's/.*parameter int CANDIDATES = \([0-9]*\);.*/\1/p' rtl/jet_pkg.sv)
 .PHONY: vectors
@@ -191,7 +194,7 @@ scan-shift:
 
 # chain table of the test description, from both final netlists: make scan-chains RUN=top-7
 scan-chains:
-	python3 scripts/scan_chains.py $(if $(RUN),--run $(RUN))
+	python3 scripts/scan_chains.py --run "$(RUN)"
 
 scan-shift-jet_finder:
 	scripts/scan_shift_simulation.sh --level jet_finder
@@ -199,8 +202,6 @@ scan-shift-jet_finder:
 four-state:
 	scripts/four_state_simulation.sh
 
-# RUN names the run whose sign-off outputs are timed, in the generated tables of the SRAM slack and partition budgets
-RUN ?= this build
 flat-checks:
 	status=0; scripts/flat_timing.sh || status=1; python3 scripts/ir_split.py || status=1; \
 	python3 scripts/sram_slack_table.py --run "$(RUN)" --output doc/sram_slack.rst || status=1; \

@@ -63,7 +63,7 @@ is low and holds the shifted bit for half a cycle against the skew between the t
 domains are named by their functional clocks. In test mode both run on ``scan_clk``, since the ``axi_clk`` divider and
 the configuration words' gates are held open.
 
-The tables below come from the routed netlists of run top-7. They are written by ``scripts/scan_chains.py``
+The tables below come from the routed netlists of run top-9. They are written by ``scripts/scan_chains.py``
 (``make scan-chains``), which follows each chain from its ``scan_in`` port through the scan data input (SCD) and output
 of every flop and lockup latch, into and out of the partitions, to its ``scan_out`` port. At every flop it checks that
 the scan enable (SCE) comes from ``scan_en`` without inversion, and it names the clock domain from the clock pin back to
@@ -175,21 +175,21 @@ Address  Register           Access  Fields                                      
                                     [9] running
 =======  =================  ======  =================================================================  =====
 
-Status in run top-7
+Status in run top-9
 -------------------
 
-Run top-7 is not signed off. Its misses that touch test are listed here. The worst sign-off hold miss in shift lies on
-chain 19, from its 136th to its 137th flop counted from ``scan_in`` (``u_merge_tree.captured_list[3][25]`` into
-``u_merge_tree.captured_valid[2]``). Until the misses are fixed, a chain may lose a bit in shift at the typical and
-fast corners. The MBIST compare path from the expected-data register into the fail flags misses setup at the slow
-corner, where a test at full speed may set a wrong fail bit.
+Run top-9 is not signed off. Its misses that touch test are listed here. The one hold miss in shift runs from
+``u_input_stage.lane_tower_q[564]`` into the scan input of ``u_input_stage.grid_tower[546]``, by 4 ps at the fast corner;
+until it is fixed, a chain may lose a bit in shift at that corner. The MBIST compare path, which missed setup at the
+slow corner in run top-7, now meets it. The setup miss in mbist mode is the functional input stage path, which the
+mode shares with func.
 
 ==============================  ==================  ============================  =========================
 Check                           Mode, corner        Result                        From
 ==============================  ==================  ============================  =========================
-hold                            shift, tt           -0.050 ns, 15 endpoints       ``signoff``, top level
-hold                            shift, ff           -0.044 ns, 13 endpoints       ``signoff``, top level
-hold, flat across both levels   shift, ff           -0.130 ns, 131 endpoints      ``scripts/flat_timing.sh``
-setup                           mbist, ss           -0.901 ns, 20 endpoints       ``signoff``, top level
+hold                            shift, tt           met                           ``signoff``, top level
+hold                            shift, ff           -0.004 ns, 1 endpoint         ``signoff``, top level
+hold, flat across both levels   shift, ff           -0.004 ns, 1 endpoint         ``scripts/flat_timing.sh``
+setup                           mbist, ss           -0.880 ns, 26 endpoints       ``signoff``, top level
 scan shift simulation           unit delay          20 of 20 chains pass          ``make scan-shift``
 ==============================  ==================  ============================  =========================
