@@ -183,13 +183,36 @@ foreach tap $taps {
     continue
   }
   set name [dict get $tap name]
-  set parts [expr {([llength $pins] + 299) / 300}]
   set pins [lsort -command {apply {{a b} {
     expr {[lindex [centre_of [$a getInst]] 1] < [lindex [centre_of [$b getInst]] 1] ? -1 : 1}
   }}} $pins]
-  set share [expr {([llength $pins] + $parts - 1) / $parts}]
-  for {set part 0} {$part < $parts} {incr part} {
-    set slice [lrange $pins [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+
+  # Registers more than 100 um apart in height, as in the SRAM channels on either side of a macro, go to separate taps.
+  # The tree builder otherwise drew leaf nets across a macro, 470 um long, at 487 ps of clock pin slew at tt (run
+  # top-9).
+  set groups {}
+  set group {}
+  set previous_y ""
+  foreach iterm $pins {
+    set y [lindex [centre_of [$iterm getInst]] 1]
+    if {$previous_y ne "" && $y - $previous_y > 100.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set previous_y $y
+  }
+  lappend groups $group
+  set slices {}
+  foreach group $groups {
+    set parts [expr {([llength $group] + 299) / 300}]
+    set share [expr {([llength $group] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend slices [lrange $group [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    }
+  }
+  for {set part 0} {$part < [llength $slices]} {incr part} {
+    set slice [lindex $slices $part]
     lassign [centroid $slice] x y
     set branch [add_clock_buffer clock_branch_${name}_$part [lindex $row_hubs [dict get $tap row]] $spine_x \
       [lindex $row_centres [dict get $tap row]]]
