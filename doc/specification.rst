@@ -285,7 +285,8 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   partition's clock pin directly, and one branch buffer for each column drives the leg to that column's taps. Every
   register on ``clk`` joins its nearest tap, the phase register and the ``axi_phase`` register included, so no
   register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height, each part on
-  a branch of its own), and each tap buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
+  a branch of its own), registers more than 100 um apart in height (the SRAM channels on either side of a macro) go to
+  separate taps, and each tap buffer stands at the middle of its registers. Every tap is seven stages from the pin, with legs of at most about
   1.1 mm on met3 to met5.
 
 ``axi_clk``
