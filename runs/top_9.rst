@@ -86,3 +86,9 @@ sector at the lane registers' edge (commit 01dc81d), so the masked grid path sta
 through a layout run. The clock pin slew at tt is at the capture registers of the SRAM channels, whose leaf nets the
 tree builder drew along the channels, and the worst slews at ss are the inputs of the input band taps at the end of
 their branches' 900 um legs. Antennas stay open until a repair after detailed routing, or an ECO, is run.
+
+After this run the clock script splits a tap's registers where they lie more than 100 um apart in height, which
+separates the SRAM channels on either side of a macro. At clock tree synthesis on this run's placement (not routed),
+leaf nets with a half perimeter over 200 um fell from 38 to 15, and the groups after balancing spanned 4.86 to 5.16 ns
+against 4.90 to 5.24 ns. A try with the tree builder's clustering limited to 80 um and 16 sinks gave fewer and longer
+leaf nets (483, with 42 over 200 um) and left a group at 3.83 ns after four rounds, so it was not kept.

@@ -21,8 +21,9 @@ SIGNOFF PASS, run finder-5, commit fc60f55, and again on the same database after
 top-9, flow of commit d4c6d9c; figures below from it unless another run is named). Its whole `signoff` run gives
 SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing and IR drop clean, and four items open: an input stage setup path
 (-0.880 ns at ss), a 4 ps hold miss at ff, slew (148 pins at ss) and clock pin slew at tt (169 pins), and 314 antenna
-nets, as listed below and in `signoff/pending`. The RTL change for the setup path (commit 01dc81d) has not yet been
-through a layout run. What is closed and open:
+nets, as listed below and in `signoff/pending`. Two changes made after top-9 have not yet been through a layout run: the RTL change for the
+setup path (commit 01dc81d), and taps split at the SRAM channels for the clock pin slew (tried at clock tree synthesis
+only, run top-9 record). What is closed and open:
 
 | Item | State |
 |---|---|
