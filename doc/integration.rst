@@ -103,7 +103,8 @@ it is a different register at each corner, so there is one file for each mode an
 and no session printed a warning. The constraint files equal the constraints that sign-off wrote for each mode and
 corner, apart from the number format, the load unit and the library names in the SRAM derates. With the hand-off
 netlists, the top's SPEF, the partition's SPEF under each instance and the func constraints at ss_100C_1v60, OpenSTA
-gives the setup figures of the flat timing (worst -0.901 ns, total -13.015 ns).
+gives the setup figures of the flat timing (worst -0.901 ns, total -13.015 ns). It was run again on run top-9 with
+finder-5: every view was written without a warning, and no port path passed an SRAM at any corner.
 
 =========================  ================  ================
 View                       jet_trigger       jet_finder
