@@ -17,7 +17,7 @@ The scan chains, test pins and MBIST are described for the test engineer in *Jet
 
 The design is **not signed off**. The partition is routed to GDS and signed off at its own level (whole `signoff` run
 SIGNOFF PASS, run finder-5, commit fc60f55, and again on the same database after the top's RTL change of commit
-3b8ba57). The top level is routed to GDS with the partitions' and SRAMs' GDS merged and a scripted clock spine (run
+3b8ba57; its bench is the top's, so the change of 01dc81d needs that run once more). The top level is routed to GDS with the partitions' and SRAMs' GDS merged and a scripted clock spine (run
 top-9, flow of commit d4c6d9c; figures below from it unless another run is named). Its whole `signoff` run gives
 SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing and IR drop clean, and four items open: an input stage setup path
 (-0.880 ns at ss), a 4 ps hold miss at ff, slew (148 pins at ss) and clock pin slew at tt (169 pins), and 314 antenna
