@@ -114,29 +114,25 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Spine: clkbuf_16 in the merge band. The trunk runs east along the south edge and north to the middle of the die,
-# where four row hubs drive one leg each to the middle of their rows, and there a branch buffer for each tap and each
-# partition drives the leg to it. Every tap in the merge band and the SRAM column is then seven stages from the clk
-# pin. Legs are at most about 1.1 mm, which keeps a stage near 0.5 ns and its output slew under 0.5 ns at ss. A level
-# of hubs for the south and north halves made an H-tree of equal legs, but cost 0.45 ns on every leaf for 0.1 ns
+# Spine: clkbuf_16. The trunk runs north up the input band to the middle of the die, and from there one leg crosses
+# the partition column to the merge band. At each end four row hubs drive one leg each to the middle of their
+# rows, and there a branch buffer for each tap and each partition drives the leg to it. Every tap is then seven stages
+# from the clk pin. Legs are at most about 1.1 mm, which keeps a stage near 0.5 ns and its output slew under 0.5 ns at
+# ss. Every path between two columns shares the trunk up to the middle, so OCV counts only below it. With the trunk
+# east along the south edge and the input band fed from the merge band's hubs, the band's taps were at the end of
+# 900 um legs across the partition column, where no row can hold a repeater, at 0.86 ns of slew at ss (run top-9). A
+# level of hubs for the south and north halves made an H-tree of equal legs, but cost 0.45 ns on every leaf for 0.1 ns
 # between the near and far rows.
 set middle_y [expr {([lindex $row_edges 0] + [lindex $row_edges end]) / 2}]
-set root_output [add_clock_buffer clock_trunk_0 $root_net [expr {$root_x + 12.0}] $core_bottom]
-set east_output [add_clock_buffer clock_trunk_1 $root_output $spine_x $core_bottom]
-set lift_output [add_clock_buffer clock_trunk_2 $east_output $spine_x [expr {($core_bottom + $middle_y) / 2}]]
-set row_hubs {}
-for {set row 0} {$row < [llength $partitions]} {incr row} {
-  lappend row_hubs [add_clock_buffer clock_hub_row$row $lift_output $spine_x $middle_y]
-}
-
-# The input band has a trunk of its own from the first trunk buffer, north up the band to hubs at its middle. Fed from
-# the merge band's hubs, its taps were at the end of 900 um legs across the partition column, where no row can hold a
-# repeater, and took 0.86 ns of slew at ss (run top-9).
 set input_spine_x [expr {$input_x + 12.0}]
-set input_lift [add_clock_buffer clock_input_trunk $root_output $input_spine_x [expr {($core_bottom + $middle_y) / 2}]]
+set root_output [add_clock_buffer clock_trunk_0 $root_net [expr {$root_x + 12.0}] $core_bottom]
+set lift_output [add_clock_buffer clock_trunk_1 $root_output $input_spine_x [expr {($core_bottom + $middle_y) / 2}]]
+set middle_output [add_clock_buffer clock_trunk_2 $lift_output $input_spine_x $middle_y]
+set row_hubs {}
 set input_hubs {}
 for {set row 0} {$row < [llength $partitions]} {incr row} {
-  lappend input_hubs [add_clock_buffer clock_input_hub_row$row $input_lift $input_spine_x $middle_y]
+  lappend row_hubs [add_clock_buffer clock_hub_row$row $middle_output $spine_x $middle_y]
+  lappend input_hubs [add_clock_buffer clock_input_hub_row$row $middle_output $input_spine_x $middle_y]
 }
 
 # Each partition's clock pin is driven from its row hub by a buffer of its own, with no tree between, since the
