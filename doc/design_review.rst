@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, a second time later
-by the same method, and a third time for the scripted clock distribution before its first run. Each row is a fault that was shown with a concrete case, the fix now in the specification, and the
+by the same method, a third time for the scripted clock distribution before its first run, and a fourth time for the
+input band's trunk. Each row is a fault that was shown with a concrete case, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
@@ -92,3 +93,29 @@ It does not apply, because the divider gate is held open while the phase registe
 Clocks). Bench ``resets`` applies both resets at their minimum length from random states and then checks the
 configuration defaults, and bench ``phase`` releases both resets at either phase. The spine's stage delays and slews, the partition pin arrivals, the half-cycle
 SRAM read, the gate enables after the gates move, and the spread between ss and ff held when recomputed.
+
+Fourth review: input band trunk
+-------------------------------
+
+After run top-9 the input band's taps were moved off the merge band's hubs, whose legs across the partition column
+had 0.86 ns of slew at the taps. The first form of the change gave the band a trunk of its own from the first trunk
+buffer. The reader had the requirements and the specification only, and modelled the trunk in OpenSTA with the
+kit's Liberty at ss and ff and the kit's wire resistance and capacitance.
+
+=  ========  ===========================================================  =============================================================  =====================================
+#  Severity  Failing case                                                 Fix                                                            Covered by
+=  ========  ===========================================================  =============================================================  =====================================
+1  high      Paths from the input band into the partitions shared only    The trunk runs up the input band to the middle of the die,     flat setup and hold at ss and ff
+             the mux and the first trunk buffer, so the 5% OCV term on    and both the band's hubs and the leg to the merge band's
+             them rose from 0.23 to 0.37 ns at ss.                        hubs start there (specification, Clock tree).
+2  medium    With the band's buffer at the middle of the band, the first  As for case 1: every trunk buffer drives one leg of at most    flat insertion and skew check
+             trunk buffer drove 2.3 mm of wire at 0.58 ns of slew, and    0.75 mm, and every tap is seven stages from the pin.
+             every partition, merge band and SRAM arrival rose by
+             0.39 ns.
+3  medium    Hold at ff on the grid fan-out into the partitions (0.205    The shared trunk of case 1. Hold is repaired in the flow at    flat hold at ff
+             ns in run top-9) loses the OCV credit and the balancing      ff with the tree in its final form.
+             remainder on the launch side.
+4  low       With no delay cell under 0.30 ns, a group can be left up     None. The remainder is within the 300 ps rule for most         sign-off port register skew
+             to 0.29 ns early, and most port registers (the lanes) sit    groups, and the sign-off check measures it.                    (``clocks``)
+             in one column.
+=  ========  ===========================================================  =============================================================  =====================================

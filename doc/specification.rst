@@ -279,18 +279,18 @@ at ss, and 7.04 ns behind a gate. The distribution is therefore built by the flo
 tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows only the leaf trees below the taps.
 
 ``clk``
-  The root (the clock mux) is locked beside the ``clk`` pin. Three trunk buffers run east along the south edge to the
-  merge band and north to the middle of the die. There four row hubs each drive one leg to the middle of a row (a row
-  is the height of one partition, split halfway across the channels). In each row a branch buffer drives each
-  partition's clock pin directly, and a branch buffer for each tap of the merge band and the SRAM column drives the
-  leg to it. The input band has a trunk of its own, one buffer from the first trunk buffer north to the band's middle,
-  and four hubs there whose branches feed the band's taps, because the partition column has no rows for a repeater
-  and a leg across it is about 900 um long. Every
+  The root (the clock mux) is locked beside the ``clk`` pin. Three trunk buffers run north up the input band to the
+  middle of the die. There four row hubs for the input band, and one leg across the partition column to four row hubs
+  in the merge band, each drive one leg to the middle of a row (a row is the height of one partition, split halfway
+  across the channels). In each row a branch buffer drives each partition's clock pin directly, and a branch buffer
+  for each tap drives the leg to it. Every path between two columns shares the trunk up to the middle of the die, so
+  on-chip variation counts only below it. The partition column has no rows for a repeater, and a leg across it from
+  the merge band took 0.86 ns of slew at ss at the input band's taps in run top-9, so no tap is fed across it. Every
   register on ``clk`` joins its nearest tap, the phase register and the ``axi_phase`` register included, so no
   register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height, each part on
   a branch of its own), registers more than 100 um apart in height (the SRAM channels on either side of a macro) go to
-  separate taps, and each tap buffer stands at the middle of its registers. Every tap of the merge band and the SRAM
-  column is seven stages from the pin, and every tap of the input band six, with legs of at most about 1.1 mm.
+  separate taps, and each tap buffer stands at the middle of its registers. Every tap is seven stages from the pin,
+  with legs of at most about 1.1 mm.
 
 ``axi_clk``
   The divider stands at the root beside the mux. Its output runs through a buffer beside it and two more up the input
