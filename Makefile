@@ -1,5 +1,5 @@
 LEVELS = jet_finder jet_trigger
-STAGES = synth floorplan place cts route finish
+STAGES = synth floorplan place cts route eco finish
 LEVEL ?= jet_finder
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,6 +32,7 @@ floorplan_inputs = $(config) flow/scan_swap.tcl $(wildcard $(addprefix flow/$(LE
 place_inputs = $(config) flow/scan_stitch.tcl flow/padding.tcl $(wildcard flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/mask_words.tcl flow/$(LEVEL)/mask_words_release.tcl)
 cts_inputs = $(config) flow/post_cts.tcl flow/padding.tcl $(wildcard constraints/$(LEVEL)*.sdc flow/$(LEVEL)/clock_*.tcl)
 route_inputs = $(config) $(wildcard flow/$(LEVEL)/global_route.tcl flow/$(LEVEL)/antennas.tcl)
+eco_inputs = $(config) $(wildcard flow/$(LEVEL)/eco*.tcl constraints/$(LEVEL)*.sdc)
 finish_inputs = $(config)
 
 # A stage runs again when the content of its inputs or of the stage before it changes. Its stamp holds that hash.
@@ -63,8 +64,17 @@ cts: place
 route: cts
 	$(call stage_recipe,route,$(orfs) do-route,$(results)/5_route.odb,cts)
 
-finish: route
-	$(call stage_recipe,finish,$(orfs) do-finish do-gds,$(results)/6_final.gds,route)
+# A level with an ECO script repairs its routed database on extracted parasitics and writes it as 5_route.odb, from the
+# route stage's 5_3_fillcell.odb, so the ECO can run again on the same input. The parasitics are extracted in a
+# session of their own.
+eco_script = $(wildcard flow/$(LEVEL)/eco.tcl)
+eco_command = $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_script) RUN_LOG_NAME_STEM=5_4_eco
+eco: route
+	$(if $(eco_script),$(call stage_recipe,eco,$(eco_command),$(results)/5_4_eco_output_slow.spef,route),@echo "$(LEVEL) eco: none")
+
+finish: eco
+	$(call stage_recipe,finish,$(orfs) do-finish do-gds,$(results)/6_final.gds,$(if $(eco_script),eco,route))
 
 # run-time copies of the SRAM views
 prepare-views:
