@@ -17,16 +17,16 @@ jet_finder,wire_length_um,937352
 jet_trigger,bench_grids_per_cycle,1
 jet_trigger,bench_latency_cycles,17
 jet_trigger,bench_mbist_cycles,5127
-jet_trigger,cell_area_um2,462226
+jet_trigger,cell_area_um2,461921
 jet_trigger,core_area_um2,5.74961e+06
 jet_trigger,die_area_um2,5.8e+06
-jet_trigger,excepted_endpoints,26
+jet_trigger,excepted_endpoints,22
 jet_trigger,exceptions,12
-jet_trigger,hold_slack_ns,-0.003723
+jet_trigger,hold_slack_ns,0.013284
 jet_trigger,max_delays_ns,6
 jet_trigger,period_ns,12.475
-jet_trigger,power_mw,183.988
-jet_trigger,setup_slack_ns,-0.880023
-jet_trigger,synth_cells,22495
-jet_trigger,timed_endpoints,42514
-jet_trigger,wire_length_um,4.77718e+06
+jet_trigger,power_mw,182.839
+jet_trigger,setup_slack_ns,-0.340272
+jet_trigger,synth_cells,22537
+jet_trigger,timed_endpoints,42520
+jet_trigger,wire_length_um,4.76346e+06

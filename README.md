@@ -7,7 +7,7 @@ and drives the best eight candidates out 17 cycles after the lanes are sampled. 
 buffer of four SRAM macros, from which a trigger accept copies a crossing into a readout FIFO of two SRAM macros. An
 AXI4-Lite slave holds the configuration, and a March C- controller tests all six macros at speed.
 
-![jet_trigger top level, routed, with the four partitions and six SRAMs (run top-9)](runs/pictures/jet_trigger_final.png)
+![jet_trigger top level, routed, with the four partitions and six SRAMs (run top-10)](runs/pictures/jet_trigger_final.png)
 
 The specification is in `doc/`: `specification.rst` (structure, pipeline, clocks, resets, floorplan and budgets),
 `interface.rst` (ports, registers and every behaviour seen at them), `design_review.rst`, `integration.rst`.
@@ -16,14 +16,14 @@ The scan chains, test pins and MBIST are described for the test engineer in *Jet
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and signed off at its own level (whole `signoff` run
-SIGNOFF PASS, run finder-5, commit fc60f55, and again on the same database after the top's RTL change of commit
-3b8ba57; its bench is the top's, so the change of 01dc81d needs that run once more). The top level is routed to GDS with the partitions' and SRAMs' GDS merged and a scripted clock spine (run
-top-9, flow of commit d4c6d9c; figures below from it unless another run is named). Its whole `signoff` run gives
-SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing and IR drop clean, and four items open: an input stage setup path
-(-0.880 ns at ss), a 4 ps hold miss at ff, slew (148 pins at ss) and clock pin slew at tt (169 pins), and 314 antenna
-nets, as listed below and in `signoff/pending`. Two changes made after top-9 have not yet been through a layout run: the RTL change for the
-setup path (commit 01dc81d), and taps split at the SRAM channels for the clock pin slew (tried at clock tree synthesis
-only, run top-9 record). What is closed and open:
+SIGNOFF PASS, run finder-5, commit fc60f55, and again on the same database with the top's current RTL, since its bench
+is the top's: 29 passed). The top level is routed to GDS with the partitions' and SRAMs' GDS merged, a scripted clock
+spine and a scripted ECO stage after routing (run top-10, built by `make` from commit 0993266; figures below from it
+unless another run is named). Its whole `signoff` run gives SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing,
+IR drop, hold and the clock checks clean, and three items open: a setup miss of 0.340 ns at ss on a scan connection that
+sign-off times in function, slew (200 pins at ss, most on repeaters that the ECO put on long wires) and 64 antenna nets.
+Flat, hold passes everywhere and insertion passes, but skew at ss is 0.867 ns against 0.7. All are listed below and
+in `signoff/pending`. What is closed and open:
 
 | Item | State |
 |---|---|
@@ -32,15 +32,15 @@ only, run top-9 record). What is closed and open:
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels; directed checks of the grids and accepts around writes of the thresholds, masks and accept latency, of accepts at an MBIST start and on the first entries written after a test, and of the headers of grids with every lane invalid, at the candidate ports and in the entries read out; no known misses |
 | mutants | bars met at both levels; no survivor in the partition's draw; one in the top's control draw, the MBIST flush flag raised at element 0 instead of 5. It changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle, so the test ends in the same state |
 | partition placed, routed, GDS | done; DRC and LVS clean in `signoff` (run finder-5) |
-| partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv`; again SIGNOFF PASS on the same database after the RTL change of 3b8ba57, since its bench is the top's |
+| partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv`; again SIGNOFF PASS, 29 passed, on the same database with the top's current RTL (commit 01dc81d), since its bench is the top's |
 | top floorplan | input band widened from 250 to 430 um after the trial global routes of top-1 (115,337 overflows) and top-2 (26,120); no rows in the channels between partitions; placed at a density of 0.35 without the placer's timing and routability modes; tower mask words placed by script beside their lanes, after which global routing ends without overflow (top-7) |
-| top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: trunk, four row hubs, a branch for each tap and each partition pin, taps of at most 300 registers with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run). Flat at ss (top-9): every flop and macro between 4.66 and 5.38 ns, partition registers 4.88 to 5.20 ns; port register skew passes in `signoff`; picture of the clock nets in `runs/pictures/jet_trigger_clocks.png` |
-| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-9): global route without overflow, detailed route without violations; whole `signoff` run with `--record`: 25 passed, DRC, LVS, routing, IR, equivalence, gate simulation and port budgets pass; open: setup -0.880 ns at ss (input stage, 26 endpoints), hold -0.004 ns at ff (1 endpoint), 148 slew misses at ss (tap inputs at the end of 900 um legs, antenna diodes), clock pin slew at tt up to 487 ps on SRAM channel leaves, 314 antenna nets |
+| top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: a trunk up the input band to the middle of the die, four row hubs there for the input band and four in the merge band, a branch for each tap and each partition pin, taps of at most 300 registers split at gaps of 100 um in height with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run and again for the input band trunk). Sign-off `clocks` passes (top-10), clock pin slew at tt included. Flat at ss (top-10): every flop and macro between 4.81 and 5.68 ns; the SRAM column arrives up to 0.6 ns later after routing than at clock tree synthesis, which leaves skew at 0.867 ns; picture of the clock nets in `runs/pictures/jet_trigger_clocks.png` |
+| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-10): global route without overflow, detailed route and the ECO's route without violations; whole `signoff` run with `--record`: 26 passed, DRC, LVS, routing, IR, equivalence, gate simulation, hold, clocks and port budgets pass; open: setup -0.340 ns at ss (a scan connection timed in function, 3 endpoints), 200 slew misses at ss (repeaters from the ECO on 600 um wires, scan enable pins), 64 antenna nets |
 | four-state simulation | passes on the RTL, in CI (`scripts/four_state_simulation.sh`) |
-| scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-9) |
-| flat timing, insertion and skew, SRAM slack table, IR split, partition budgets | run on both levels' sign-off outputs (top-9 with finder-5): flat timing 117 passed, 6 failed (setup -0.880 ns, hold -0.004 ns at ff, skew 0.723 ns at ss); insertion 5.379 ns passes; every SRAM pin group over 1.0 ns (least 1.731 ns, estimates); every partition budget holds; IR split passes (0.296% together); the SRAM slack and partition budget tables are generated into `doc/` |
+| scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-9; top-10 in the run record) |
+| flat timing, insertion and skew, SRAM slack table, IR split, partition budgets | run on both levels' sign-off outputs (top-10 with the partition's sign-off on the current RTL): flat timing 120 passed, 3 failed (setup -0.340 ns in func and mbist at ss, skew 0.867 ns at ss); hold passes at ss and ff in every mode; insertion 5.678 ns passes; every SRAM pin group over 1.0 ns (least 2.588 ns, estimates); every partition budget holds; IR split passes (0.294% together); the SRAM slack and partition budget tables are generated into `doc/` |
 | antennas into the partitions | modelled: the abstract LEF carries on each input pin the gate area that the pin drives inside (summed from the cell LEF by `flow/write_abstract.tcl`), so the top's antenna repair sees the wires into the partitions (top-7) |
-| RTL freeze | declared at commit 078d0c4 (`CANDIDATES` = 8), with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um (5.80 mm2). During closure the top's RTL changed twice, each for timing misses that its commit message quotes: at commit 3b8ba57 (top-7) the MBIST compare and error flag moved into each collar (the test takes 5,127 cycles) and the latency RAMs' read address and enable are registered a cycle ahead; at commit 01dc81d (top-8) the grid's sector is registered at the lane registers' edge, shown equal at the ports by SBY and not yet through a layout run. The partition's RTL and the outline are unchanged. Changes asked for after release come as ECO patches |
+| RTL freeze | declared at commit 078d0c4 (`CANDIDATES` = 8), with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um (5.80 mm2). During closure the top's RTL changed twice, each for timing misses that its commit message quotes: at commit 3b8ba57 (top-7) the MBIST compare and error flag moved into each collar (the test takes 5,127 cycles) and the latency RAMs' read address and enable are registered a cycle ahead; at commit 01dc81d (top-8) the grid's sector is registered at the lane registers' edge, shown equal at the ports by SBY, which removed the input stage setup miss in top-10. The partition's RTL and the outline are unchanged. Changes asked for after release come as ECO patches |
 | open items | listed in `signoff/pending` with their figures |
 
 ## Targets against results
@@ -49,20 +49,20 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`. Commit
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (sign-off); top: setup -0.880 ns at ss (input stage, 26 endpoints), hold -0.004 ns at ff (1 endpoint), from the whole `signoff` run | finder-5, top-9 |
+| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (sign-off); top: setup -0.340 ns at ss (a scan connection timed in function, 3 endpoints), hold +0.013 ns at ff, from the whole `signoff` run | finder-5, top-10 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
 | partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,074 placed, at `CANDIDATES` = 8 (27,915 at 16) | finder-5, finder-2 |
-| top cells | about 14,000 (estimate) | 22,495 synthesized without the partitions (area mapping; 25,284 with the delay recipe in top-1); 462,226 um2 of cells placed and routed, with the clock spine, 805 clock delay cells and the antenna diodes | top-9, top-1 |
+| top cells | about 14,000 (estimate) | 22,537 synthesized without the partitions (area mapping; 25,284 with the delay recipe in top-1); 461,921 um2 of cells placed and routed, with the clock spine, 683 clock delay cells and the antenna diodes | top-10, top-1 |
 | partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
 | partition routing layers | met1 to met4 | met1 to met4 | finder-5 |
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes on the placed top) | top-7 |
-| static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.289% (VDD) at the 212 feed points, together 0.296%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-5, top-9 |
+| static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.287% (VDD) at the 212 feed points, together 0.294%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-5, top-10 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists; partition chains 695 to 696 flops, top chains 1,327 to 1,328 (*Jet-core cluster trigger: scan and BIST*) | top-9 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.379 ns at ss and 1.985 ns at ff (pass); skew 0.723 ns at ss (miss by 23 ps, readout RAM 1's `clk1` at 4.656 ns against an input stage register at 5.379 ns) and 0.240 ns at ff (pass); in top-7, 7.04 ns and 2.6 ns | top-9 |
-| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 1.731 ns at readout RAM 1's `din0` (estimates, typical-only Liberty; table in the integration notes) | top-9 |
-| uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained and port register skew checks pass in the whole runs of both levels; the partition's budgets hold against flat timing in every port group and mode | finder-5, top-9 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.678 ns at ss and 2.066 ns at ff (pass); skew 0.867 ns at ss (miss: mask word registers at 4.811 ns against latency RAM 2's capture registers at 5.678 ns) and 0.313 ns at ff (pass); 0.723 ns at ss in top-9, 2.6 ns in top-7 | top-10 |
+| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.588 ns at readout RAM 1's `din0` (estimates, typical-only Liberty; table in the integration notes) | top-10 |
+| uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained and port register skew checks pass in the whole runs of both levels; the partition's budgets hold against flat timing in every port group and mode | finder-5, top-10 |
 
 ## Tools
 
@@ -83,7 +83,8 @@ synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 | `make vectors` | regenerates `tests/cases` from `model/generate_cases.py` |
 | `make synth-jet_finder` ... `make finish-jet_finder` | partition stages, each from the saved database of the one before |
 | `make abstract-jet_finder` | partition LEF and Liberty, one corner per session |
-| `make place-jet_trigger` | top stages (need the partition's views) |
+| `make place-jet_trigger` ... `make finish-jet_trigger` | top stages (need the partition's views); `finish` runs the top's ECO stage after routing first |
+| `make eco-jet_trigger` | the top's ECO on the routed database: slew, capacitance, setup and hold repair on parasitics extracted with the kit's worst- and best-case rules, antenna repair on the routed wires, and an incremental route |
 | `signoff run signoff/jet_finder.toml` | the whole sign-off of a level |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, Hand-off views) |
 | `make scan-chains` | the chain table of the test description, traced from both final netlists |
