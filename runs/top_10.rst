@@ -89,7 +89,10 @@ The project's own checks on the sign-off outputs of this run and of the partitio
     note  clock arrival ss_100C_1v60 u_finder3: 2783 pins, 5.340 to 5.514 ns
 
 The SRAM column's registers and macros, 4.8 to 4.9 ns at clock tree synthesis, arrive up to 0.6 ns later after
-routing, and set the skew. The two changes that followed in the ECO stage (diodes before the repair in a single route,
+routing, and set the skew. A timing report through the clock of latency RAM 1's clock buffer (OpenSTA on the sign-off
+netlist and ss parasitics) shows where: the first buffer of the tree builder's tree below the SRAM channel tap of row 1
+drives 12 loads and 0.48 pF at 0.72 ns of slew, since its wires run the width of the channel, and the delay cells
+behind it take that slew. The two changes that followed in the ECO stage (diodes before the repair in a single route,
 repeaters of at least ``buf_8``) are recorded with run top-11.
 
 The layout picture ``pictures/jet_trigger_final.png`` is this run's GDS drawn by ``scripts/layout_picture.py``, and
