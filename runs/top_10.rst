@@ -88,6 +88,11 @@ The project's own checks on the sign-off outputs of this run and of the partitio
     note  clock arrival ss_100C_1v60 u_finder0: 2783 pins, 5.321 to 5.495 ns
     note  clock arrival ss_100C_1v60 u_finder3: 2783 pins, 5.340 to 5.514 ns
 
+* SRAM slack: every pin group over 1.0 ns in func at ss, the least 2.588 ns at readout RAM 1's ``din0`` (estimates).
+* partition budgets: every row holds.
+* IR split: top 0.287%, partition 0.0074%, together 0.294% (VDD).
+* scan shift: 20 of 20 chains on this run's netlist, 1,528 cycles.
+
 The SRAM column's registers and macros, 4.8 to 4.9 ns at clock tree synthesis, arrive up to 0.6 ns later after
 routing, and set the skew. A timing report through the clock of latency RAM 1's clock buffer (OpenSTA on the sign-off
 netlist and ss parasitics) shows where: the first buffer of the tree builder's tree below the SRAM channel tap of row 1

@@ -37,7 +37,7 @@ in `signoff/pending`. What is closed and open:
 | top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: a trunk up the input band to the middle of the die, four row hubs there for the input band and four in the merge band, a branch for each tap and each partition pin, taps of at most 300 registers split at gaps of 100 um in height with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run and again for the input band trunk). Sign-off `clocks` passes (top-10), clock pin slew at tt included. Flat at ss (top-10): every flop and macro between 4.81 and 5.68 ns; the SRAM column arrives up to 0.6 ns later after routing than at clock tree synthesis, which leaves skew at 0.867 ns; picture of the clock nets in `runs/pictures/jet_trigger_clocks.png` |
 | top routing, GDS, whole `signoff` run | routed and merged to GDS (top-10): global route without overflow, detailed route and the ECO's route without violations; whole `signoff` run with `--record`: 26 passed, DRC, LVS, routing, IR, equivalence, gate simulation, hold, clocks and port budgets pass; open: setup -0.340 ns at ss (a scan connection timed in function, 3 endpoints), 200 slew misses at ss (repeaters from the ECO on 600 um wires, scan enable pins), 64 antenna nets |
 | four-state simulation | passes on the RTL, in CI (`scripts/four_state_simulation.sh`) |
-| scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-9; top-10 in the run record) |
+| scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-10) |
 | flat timing, insertion and skew, SRAM slack table, IR split, partition budgets | run on both levels' sign-off outputs (top-10 with the partition's sign-off on the current RTL): flat timing 120 passed, 3 failed (setup -0.340 ns in func and mbist at ss, skew 0.867 ns at ss); hold passes at ss and ff in every mode; insertion 5.678 ns passes; every SRAM pin group over 1.0 ns (least 2.588 ns, estimates); every partition budget holds; IR split passes (0.294% together); the SRAM slack and partition budget tables are generated into `doc/` |
 | antennas into the partitions | modelled: the abstract LEF carries on each input pin the gate area that the pin drives inside (summed from the cell LEF by `flow/write_abstract.tcl`), so the top's antenna repair sees the wires into the partitions (top-7) |
 | RTL freeze | declared at commit 078d0c4 (`CANDIDATES` = 8), with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um (5.80 mm2). During closure the top's RTL changed twice, each for timing misses that its commit message quotes: at commit 3b8ba57 (top-7) the MBIST compare and error flag moved into each collar (the test takes 5,127 cycles) and the latency RAMs' read address and enable are registered a cycle ahead; at commit 01dc81d (top-8) the grid's sector is registered at the lane registers' edge, shown equal at the ports by SBY, which removed the input stage setup miss in top-10. The partition's RTL and the outline are unchanged. Changes asked for after release come as ECO patches |
@@ -59,7 +59,7 @@ Figures name the run that gave them; runs are listed in `runs/index.rst`. Commit
 | partition routing layers | met1 to met4 | met1 to met4 | finder-5 |
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes on the placed top) | top-7 |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.287% (VDD) at the 212 feed points, together 0.294%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-5, top-10 |
-| scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists; partition chains 695 to 696 flops, top chains 1,327 to 1,328 (*Jet-core cluster trigger: scan and BIST*) | top-9 |
+| scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists; partition chains 695 to 696 flops, top chains 1,327 to 1,328 (*Jet-core cluster trigger: scan and BIST*) | top-10 |
 | insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.678 ns at ss and 2.066 ns at ff (pass); skew 0.867 ns at ss (miss: mask word registers at 4.811 ns against latency RAM 2's capture registers at 5.678 ns) and 0.313 ns at ff (pass); 0.723 ns at ss in top-9, 2.6 ns in top-7 | top-10 |
 | SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.588 ns at readout RAM 1's `din0` (estimates, typical-only Liberty; table in the integration notes) | top-10 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained and port register skew checks pass in the whole runs of both levels; the partition's budgets hold against flat timing in every port group and mode | finder-5, top-10 |
