@@ -397,6 +397,6 @@ that the top's wire and the partition's logic fit in the cycle together but not 
 
 .. include:: partition_budgets.rst
 
-Every row holds in run top-9. In run top-7, with the stock clock tree, the synchronized reset from the top's core
+Every row holds in run top-10. In run top-7, with the stock clock tree, the synchronized reset from the top's core
 synchronizer into the reset pins of the partition's registers missed recovery by 0.586 ns at ``u_finder0`` and
 0.329 ns at ``u_finder3``, and the top's side of the path took about 11.2 ns of its 8.0 ns.

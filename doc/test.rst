@@ -63,7 +63,7 @@ is low and holds the shifted bit for half a cycle against the skew between the t
 domains are named by their functional clocks. In test mode both run on ``scan_clk``, since the ``axi_clk`` divider and
 the configuration words' gates are held open.
 
-The tables below come from the routed netlists of run top-9. They are written by ``scripts/scan_chains.py``
+The tables below come from the routed netlists of run top-10. They are written by ``scripts/scan_chains.py``
 (``make scan-chains``), which follows each chain from its ``scan_in`` port through the scan data input (SCD) and output
 of every flop and lockup latch, into and out of the partitions, to its ``scan_out`` port. At every flop it checks that
 the scan enable (SCE) comes from ``scan_en`` without inversion, and it names the clock domain from the clock pin back to
@@ -175,21 +175,21 @@ Address  Register           Access  Fields                                      
                                     [9] running
 =======  =================  ======  =================================================================  =====
 
-Status in run top-9
--------------------
+Status in run top-10
+--------------------
 
-Run top-9 is not signed off. Its misses that touch test are listed here. The one hold miss in shift runs from
-``u_input_stage.lane_tower_q[564]`` into the scan input of ``u_input_stage.grid_tower[546]``, by 4 ps at the fast corner;
-until it is fixed, a chain may lose a bit in shift at that corner. The MBIST compare path, which missed setup at the
-slow corner in run top-7, now meets it. The setup miss in mbist mode is the functional input stage path, which the
-mode shares with func.
+Run top-10 is not signed off. Its misses that touch test are listed here. Hold is met in shift at every corner, at
+the top level and flat across both levels. The one setup miss is a scan connection: from the lockup latch of chain 16,
+on the falling edge of ``axi_clk``, through about 2 mm of repeaters to the scan data input of latency RAM 0's
+``port0_capture[31]``. Sign-off times it in func and mbist, where ``scan_en`` is held low, because the flop's setup
+check at its scan data input does not depend on the scan enable. In shift, at 20 MHz, the connection meets setup.
 
 ==============================  ==================  ============================  =========================
 Check                           Mode, corner        Result                        From
 ==============================  ==================  ============================  =========================
-hold                            shift, tt           met                           ``signoff``, top level
-hold                            shift, ff           -0.004 ns, 1 endpoint         ``signoff``, top level
-hold, flat across both levels   shift, ff           -0.004 ns, 1 endpoint         ``scripts/flat_timing.sh``
-setup                           mbist, ss           -0.880 ns, 26 endpoints       ``signoff``, top level
+hold                            shift, tt and ff    met                           ``signoff``, top level
+hold, flat across both levels   shift, ss and ff    met                           ``scripts/flat_timing.sh``
+setup                           shift, ss           met                           ``signoff``, top level
+setup, scan data input          func, mbist, ss     -0.340 ns, 3 endpoints        ``signoff``, top level
 scan shift simulation           unit delay          20 of 20 chains pass          ``make scan-shift``
 ==============================  ==================  ============================  =========================
