@@ -326,10 +326,15 @@ Latency budget
   third trunk buffer              2.2              about 0.55 ns a stage with a 0.7 to 1.0 mm leg
   row hubs                        2.6 to 2.8       near rows 0.15 ns earlier than far rows
   partition clock pins            3.0 to 3.3       a branch buffer and its leg
-  tap buffers                     3.6 to 4.1       input band taps latest, after a 0.9 mm leg
+  tap buffers                     3.6 to 4.1       seven stages from the pin in every column
   leaves below a tap              at most 1.2 ns   three to four levels of the tree builder's tree
   leaf target                     at most 5.2      partition registers at pin plus 1.58 to 1.74
   ==============================  ===============  ================================================================
+
+  In run top-10, after routing and with the sign-off parasitics at ss, the third trunk buffer is at 2.25 ns, the hubs
+  at 2.83 to 2.92 ns, the taps at 3.45 to 3.65 ns and every flop and macro at 4.81 to 5.68 ns. The SRAM column's leaf
+  trees, whose first buffers drive wires across the width of their channels, came out up to 0.6 ns later than at
+  clock tree synthesis.
 
   The limit is 6.0 ns. Routing added about 0.5 ns to the tree in run top-7, which leaves about 0.3 ns. The skew limit of
   0.7 ns covers the groups' spread after balancing (0.3 ns), the spread inside each group and inside the partition
