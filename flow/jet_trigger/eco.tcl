@@ -25,24 +25,9 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Antennas on the routed wires, with a margin, since detailed routes run longer than their guides. The diodes come
-# first, inside the incremental route, so that repair sees them and one route connects them. Repaired after a first
-# route of the ECO, they took a second detailed route of 86 minutes that moved every net and undid part of the slew
-# repair (run top-10).
+# The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement.
 global_route -start_incremental
-repair_antennas -ratio_margin 10
-
-# The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement. A
-# net that repair makes has no parasitics until it is routed, and the placement estimate cannot be mixed with them
-# (EST-0104), so repair took the new wire as free and put clkbuf_1 repeaters on 600 um wires across the partition
-# column, at 3.0 ns of slew at ss (run top-10). Its repeaters are therefore at least buf_8.
-set small_buffers {}
-foreach size {buf_1 buf_2 buf_4 buf_6 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8} {
-  lappend small_buffers {*}[get_lib_cells */sky130_fd_sc_hd__$size]
-}
-set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-unset_dont_use $small_buffers
 repair_timing_helper
 
 # Only new and resized cells move in legalization. The clock structure stays locked as it was.
@@ -61,7 +46,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a cell that repair added, resized or moved, diodes included, loses its wires and is routed again.
+# Every net on a cell that repair added, resized or moved loses its wires and is routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,6 +75,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
 detailed_route {*}$route_args
+
+# Antennas on the routed wires, with a margin, since detailed routes run longer than their guides. The diodes' nets
+# are routed again.
+if {[repair_antennas -ratio_margin 10]} {
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
