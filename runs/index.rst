@@ -22,6 +22,7 @@ top-7     jet_trigger  0e7133a           GDS, whole sign-off  -0.901    -5.424  
 top-8     jet_trigger  904fcc8           GDS, whole sign-off  -0.877    -10.86    -0.020     0         0    455,888 um2    scripted spine; skew, MBIST fixed
 top-9     jet_trigger  d4c6d9c           GDS, whole sign-off  -0.880    -9.193    -0.004     0         0    462,226 um2    branch per tap; SRAM clock buffers
 top-10    jet_trigger  0993266           GDS, whole sign-off  -0.340    -0.409    +0.013     0         0    461,921 um2    input stage fixed; ECO stage; clocks pass
+top-11    jet_trigger  top-10 route      GDS, flow            -3.980    -9.350    +0.050     0         0    \-             diodes first in the ECO; rerouted net
 ========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst.
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst.
