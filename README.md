@@ -23,7 +23,8 @@ unless another run is named). Its whole `signoff` run gives SIGNOFF FAIL with 26
 IR drop, hold and the clock checks clean, and three items open: a setup miss of 0.340 ns at ss on a scan connection that
 sign-off times in function, slew (200 pins at ss, most on repeaters that the ECO put on long wires) and 64 antenna nets.
 Flat, hold passes everywhere and insertion passes, but skew at ss is 0.867 ns against 0.7. All are listed below and
-in `signoff/pending`. What is closed and open:
+in `signoff/pending`. A second form of the ECO, with the antenna repair ahead of the timing repair, was tried on
+top-10's routed database (top-11) and set aside, since a rerouted net missed setup by 3.98 ns. What is closed and open:
 
 | Item | State |
 |---|---|
@@ -36,6 +37,7 @@ in `signoff/pending`. What is closed and open:
 | top floorplan | input band widened from 250 to 430 um after the trial global routes of top-1 (115,337 overflows) and top-2 (26,120); no rows in the channels between partitions; placed at a density of 0.35 without the placer's timing and routability modes; tower mask words placed by script beside their lanes, after which global routing ends without overflow (top-7) |
 | top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: a trunk up the input band to the middle of the die, four row hubs there for the input band and four in the merge band, a branch for each tap and each partition pin, taps of at most 300 registers split at gaps of 100 um in height with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run and again for the input band trunk). Sign-off `clocks` passes (top-10), clock pin slew at tt included. Flat at ss (top-10): every flop and macro between 4.81 and 5.68 ns; the SRAM column arrives up to 0.6 ns later after routing than at clock tree synthesis, which leaves skew at 0.867 ns; picture of the clock nets in `runs/pictures/jet_trigger_clocks.png` |
 | top routing, GDS, whole `signoff` run | routed and merged to GDS (top-10): global route without overflow, detailed route and the ECO's route without violations; whole `signoff` run with `--record`: 26 passed, DRC, LVS, routing, IR, equivalence, gate simulation, hold, clocks and port budgets pass; open: setup -0.340 ns at ss (a scan connection timed in function, 3 endpoints), 200 slew misses at ss (repeaters from the ECO on 600 um wires, scan enable pins), 64 antenna nets |
+| top ECO stage | scripted (`flow/jet_trigger/eco.tcl`, `make eco-jet_trigger`, run by `make finish`): repair on parasitics extracted in a session of their own with the kit's worst- and best-case rules, antenna repair on the routed wires, incremental route. In top-10 it took antenna nets from 356 to 64 and the flow's setup view from -0.74 to -0.38 ns, but its repeaters on new nets were sized without parasitics (the worst slews of top-10), and its antenna route took 86 minutes. Open: a repair that sees the parasitics of the nets it makes |
 | four-state simulation | passes on the RTL, in CI (`scripts/four_state_simulation.sh`) |
 | scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-10) |
 | flat timing, insertion and skew, SRAM slack table, IR split, partition budgets | run on both levels' sign-off outputs (top-10 with the partition's sign-off on the current RTL): flat timing 120 passed, 3 failed (setup -0.340 ns in func and mbist at ss, skew 0.867 ns at ss); hold passes at ss and ff in every mode; insertion 5.678 ns passes; every SRAM pin group over 1.0 ns (least 2.588 ns, estimates); every partition budget holds; IR split passes (0.294% together); the SRAM slack and partition budget tables are generated into `doc/` |
