@@ -104,19 +104,21 @@ and no session printed a warning. The constraint files equal the constraints tha
 corner, apart from the number format, the load unit and the library names in the SRAM derates. With the hand-off
 netlists, the top's SPEF, the partition's SPEF under each instance and the func constraints at ss_100C_1v60, OpenSTA
 gives the setup figures of the flat timing (worst -0.901 ns, total -13.015 ns). It was run again on run top-9 with
-finder-5: every view was written without a warning, and no port path passed an SRAM at any corner.
+finder-5: every view was written without a warning, and no port path passed an SRAM at any corner. It was run last on
+run top-10 (the sizes below) with the partition's sign-off on the same RTL, and every view was written without a
+warning.
 
 =========================  ================  ================
 View                       jet_trigger       jet_finder
 =========================  ================  ================
-GDS                        131.4 MB          28.6 MB
-LEF                        0.3 MB            0.1 MB
+GDS                        127.8 MB          28.6 MB
+LEF                        0.2 MB            0.1 MB
 Liberty, each corner       0.8 MB            0.3 MB
-netlist                    5.2 MB            3.1 MB
-netlist with power pins    7.6 MB            4.7 MB
-SPEF, each corner          58.8 to 61.0 MB   29.0 to 29.6 MB
+netlist                    5.3 MB            3.1 MB
+netlist with power pins    7.8 MB            4.7 MB
+SPEF, each corner          57.9 to 60.1 MB   29.0 to 29.6 MB
 SDC, each mode and corner  0.7 MB            0.2 to 0.3 MB
-all views                  332.9 MB          126.8 MB
+all views                  326.5 MB          126.8 MB
 =========================  ================  ================
 
 SRAM macro slack
