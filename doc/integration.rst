@@ -133,6 +133,7 @@ and out of every SRAM in func. Tied pins carry no path.
 
 .. include:: sram_slack.rst
 
-The margin is missed at port 1 of ``u_control.u_latency_ram0``, the read port, by its address (-0.063 ns) and select
-(0.128 ns). Every other group has over 1.0 ns in func, and every group meets hold at ff_n40C_1v95 in both modes, by
-0.246 ns at least (``din0`` of ``u_control.u_latency_ram3`` in func).
+In run top-10 every group has over 1.0 ns in func, the least 2.588 ns at ``din0`` of ``u_control.u_readout_ram1``,
+and every group meets hold at ff_n40C_1v95 in both modes, by 0.104 ns at least (``din0`` of
+``u_control.u_latency_ram2`` in func). In run top-7 the margin was missed at port 1 of ``u_control.u_latency_ram0`` by
+its address (-0.063 ns), which the read address registered a cycle ahead has removed.
