@@ -28,7 +28,7 @@ top-10's routed database (top-11) and set aside, since a rerouted net missed set
 
 | Item | State |
 |---|---|
-| specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases, fixed or listed) |
+| specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen (see RTL freeze below) |
 | bench, 12 runs | all pass under `signoff` (lock, design, bench, coverage, mutants) at both levels; directed checks of the grids and accepts around writes of the thresholds, masks and accept latency, of accepts at an MBIST start and on the first entries written after a test, and of the headers of grids with every lane invalid, at the candidate ports and in the entries read out; no known misses |
 | mutants | bars met at both levels; no survivor in the partition's draw; one in the top's control draw, the MBIST flush flag raised at element 0 instead of 5. It changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle, so the test ends in the same state |
