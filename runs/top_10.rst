@@ -33,8 +33,9 @@ ECO stage
 The stage repairs the routed database on parasitics extracted with the kit's worst- and best-case rules, then routes
 the changed nets. Its first form extracted in the same session, and on the database of top-9 the detailed router then
 stopped on diagonal wires (``DRT-1010 Unsupported non-orthogonal wire``, on 67 nets). Wires with an extended end point
-were the first suspect, but with the 4,281 nets that have one routed again the router still reported 740,331
-violations in its first pass. The same database routed in a fresh session without extraction gave none, so the
+were the first suspect, but with the 2,345 nets that have one after a path's first point routed again, the router
+still reported 740,331 violations in its first pass, and as many in the part of a pass that ran with all 4,281 nets
+that have one. The same database routed in a fresh session without extraction gave none, so the
 extraction now runs in a session of its own. In this run:
 
 ==============================  ==================  ==================
