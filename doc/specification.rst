@@ -289,7 +289,8 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
   register on ``clk`` joins its nearest tap, the phase register and the ``axi_phase`` register included, so no
   register is clocked at the root. A tap holds at most 300 registers (larger groups are split by height, each part on
   a branch of its own), registers more than 100 um apart in height (the SRAM channels on either side of a macro) go to
-  separate taps, and each tap buffer stands at the middle of its registers. Every tap is seven stages from the pin,
+  separate taps, a group wider than 350 um (along an SRAM channel) is split by width, and each tap buffer stands at
+  the middle of its registers. Every tap is seven stages from the pin,
   with legs of at most about 1.1 mm.
 
 ``axi_clk``

@@ -57,8 +57,9 @@ Scan chains
 
 Chains 4k to 4k+3 lie in partition k (``u_finderk``) and chains 16 to 19 in the top. Each chain is stitched by location
 and enters and leaves its partition at the partition's own ``scan_in`` and ``scan_out`` pins. Within a chain the flops of
-one clock domain follow each other. Where a chain passes from one domain to the next, a lockup latch
-(``sky130_fd_sc_hd__dlxtn``) is placed after the last flop of the first domain. It is open while the clock of that flop
+one clock domain follow each other, and each domain's run may start at either side and go either way, so that the
+last flop of one domain lies as close as possible to the first flop of the next. Where a chain passes from one domain
+to the next, a lockup latch (``sky130_fd_sc_hd__dlxtn``) is placed after the last flop of the first domain. It is open while the clock of that flop
 is low and holds the shifted bit for half a cycle against the skew between the two branches of the tree. The
 domains are named by their functional clocks. In test mode both run on ``scan_clk``, since the ``axi_clk`` divider and
 the configuration words' gates are held open.

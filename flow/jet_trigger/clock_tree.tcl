@@ -210,6 +210,28 @@ foreach tap $taps {
     set previous_y $y
   }
   lappend groups $group
+
+  # A group wider than 350 um, as along the SRAM channels, is split by width as well. A tree across the whole 680 um of
+  # the channel between latency RAMs 1 and 2 was routed around the macro below it, since the channel's mouth was full,
+  # and its first net took 0.45 pF and 0.72 ns of slew at ss, which made those registers the latest of the design
+  # (run top-10).
+  set narrow {}
+  foreach group $groups {
+    set xs [lsort -real [lmap iterm $group { lindex [centre_of [$iterm getInst]] 0 }]]
+    set parts [expr {int(ceil(([lindex $xs end] - [lindex $xs 0]) / 350.0))}]
+    if {$parts <= 1} {
+      lappend narrow $group
+      continue
+    }
+    set group [lsort -command {apply {{a b} {
+      expr {[lindex [centre_of [$a getInst]] 0] < [lindex [centre_of [$b getInst]] 0] ? -1 : 1}
+    }}} $group]
+    set share [expr {([llength $group] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend narrow [lrange $group [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    }
+  }
+  set groups $narrow
   set slices {}
   foreach group $groups {
     set parts [expr {([llength $group] + 299) / 300}]
