@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_DATABASE).odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # port budgets against the built tree
@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics as routed, for both corners
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_DATABASE)_$corner.spef
 }
 
 puts "before the ECO"
@@ -25,10 +25,68 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing_helper
+if {$::env(ECO_STEP) eq "repair"} {
+  # The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing_helper
+} else {
+  # Repair sizes the buffers that it adds for nets that have no parasitics yet, and in top-10 it put clkbuf_1 on
+  # 600 um wires (3.0 ns of slew at ss). Once those wires are routed and extracted, the driver of each net that is over
+  # its slew or capacitance limit is sized up in place instead, so that no net is made that has no parasitics.
+  # Clock nets keep their cells, since the tree is balanced as built.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $violations "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set resized 0
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {[llength $driver] != 1 || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
+      continue
+    }
+    set larger {}
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        if {[regexp "^${base}_(\\d+)\$" [$master getName] -> other] && $other > $size} {
+          lappend larger $other
+        }
+      }
+    }
+    foreach other [lsort -integer -unique $larger] {
+      replace_cell $cell ${base}_$other
+      set worst 0.0
+      foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= 0.54} {
+        break
+      }
+    }
+    if {[llength $larger] > 0} {
+      incr resized
+    }
+  }
+  puts "eco: the drivers of $resized of [dict size $nets] nets over their limits sized up"
+}
 
 # Only new and resized cells move in legalization. The clock structure stays locked as it was.
 set locked {}
@@ -71,40 +129,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rewired of them had wires"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1]
-detailed_route {*}$route_args
-
-# Antennas on the routed wires, with a margin, since detailed routes run longer than their guides. The diodes' nets
-# are routed again.
-if {[repair_antennas -ratio_margin 10]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# the result on extracted parasitics, after the database is written, since extraction rewrites the wires
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
-foreach {corner bound} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$bound.calibre
-  write_spef $::env(RESULTS_DIR)/5_4_eco_output_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_output_$corner.spef
-}
-puts "after the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

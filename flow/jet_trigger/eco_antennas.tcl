@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_DATABASE).odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# The diodes go into free sites and no routed cell moves. In the session of the ECO's first route, the route after the
+# diodes began at 28,343 violations and took 86 minutes, and it moved enough other nets to leave 64 antenna nets in
+# sign-off (run top-10). A fresh session routes only what changed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Antennas on the routed wires, with a margin, since a route that connects a diode can lengthen its net.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1]
+if {[repair_antennas -ratio_margin 10]} {
+  detailed_route {*}$route_args
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
