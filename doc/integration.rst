@@ -133,7 +133,7 @@ and out of every SRAM in func. Tied pins carry no path.
 
 .. include:: sram_slack.rst
 
-In run top-10 every group has over 1.0 ns in func, the least 2.588 ns at ``din0`` of ``u_control.u_readout_ram1``,
-and every group meets hold at ff_n40C_1v95 in both modes, by 0.104 ns at least (``din0`` of
-``u_control.u_latency_ram2`` in func). In run top-7 the margin was missed at port 1 of ``u_control.u_latency_ram0`` by
+In run top-14 every group has over 1.0 ns in func, the least 2.129 ns at ``din0`` of ``u_control.u_readout_ram1``,
+and every group meets hold at ff_n40C_1v95 in both modes, by 0.232 ns at least (``din0`` of
+``u_control.u_latency_ram3`` in func). Run top-10 gave 2.588 ns and 0.104 ns. In run top-7 the margin was missed at port 1 of ``u_control.u_latency_ram0`` by
 its address (-0.063 ns), which the read address registered a cycle ahead has removed.

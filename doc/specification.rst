@@ -334,8 +334,9 @@ Latency budget
 
   In run top-10, after routing and with the sign-off parasitics at ss, the third trunk buffer is at 2.25 ns, the hubs
   at 2.83 to 2.92 ns, the taps at 3.45 to 3.65 ns and every flop and macro at 4.81 to 5.68 ns. The SRAM column's leaf
-  trees, whose first buffers drive wires across the width of their channels, came out up to 0.6 ns later than at
-  clock tree synthesis.
+  trees, whose first buffers drove wires across the width of their channels, came out up to 0.6 ns later than at
+  clock tree synthesis. With those taps split by width (run top-14), every flop and macro lies between 4.82 and
+  5.48 ns at ss and between 1.75 and 2.03 ns at ff.
 
   The limit is 6.0 ns. Routing added about 0.5 ns to the tree in run top-7, which leaves about 0.3 ns. The skew limit of
   0.7 ns covers the groups' spread after balancing (0.3 ns), the spread inside each group and inside the partition
@@ -403,6 +404,9 @@ that the top's wire and the partition's logic fit in the cycle together but not 
 
 .. include:: partition_budgets.rst
 
-Every row holds in run top-10. In run top-7, with the stock clock tree, the synchronized reset from the top's core
+Every row holds in run top-10. In run top-14 the rows of ``grid_tower``, ``grid_valid`` and ``rst_n`` and of ``clk`` miss
+in func and mbist by 0.165 ns, on the synchronized core reset into ``u_finder3``'s ``valid_stage`` registers, which
+reaches the pin through a chain of 26 repair buffers that runs through the top's reset loads (0.064 ns of slack in
+top-10). In run top-7, with the stock clock tree, the synchronized reset from the top's core
 synchronizer into the reset pins of the partition's registers missed recovery by 0.586 ns at ``u_finder0`` and
 0.329 ns at ``u_finder3``, and the top's side of the path took about 11.2 ns of its 8.0 ns.

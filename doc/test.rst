@@ -176,14 +176,16 @@ Address  Register           Access  Fields                                      
                                     [9] running
 =======  =================  ======  =================================================================  =====
 
-Status in run top-10
+Status in run top-14
 --------------------
 
-Run top-10 is not signed off. Its misses that touch test are listed here. Hold is met in shift at every corner, at
+Run top-14 is not signed off. Its misses that touch test are listed here. Hold is met in shift at every corner, at
 the top level and flat across both levels. The one setup miss is a scan connection: from the lockup latch of chain 16,
 on the falling edge of ``axi_clk``, through about 2 mm of repeaters to the scan data input of latency RAM 0's
 ``port0_capture[31]``. Sign-off times it in func and mbist, where ``scan_en`` is held low, because the flop's setup
 check at its scan data input does not depend on the scan enable. In shift, at 20 MHz, the connection meets setup.
+Chains whose domains are joined at their nearest ends put this connection at 0.2 mm (run top-15), but that placement
+has not been routed yet.
 
 ==============================  ==================  ============================  =========================
 Check                           Mode, corner        Result                        From
@@ -191,6 +193,6 @@ Check                           Mode, corner        Result                      
 hold                            shift, tt and ff    met                           ``signoff``, top level
 hold, flat across both levels   shift, ss and ff    met                           ``scripts/flat_timing.sh``
 setup                           shift, ss           met                           ``signoff``, top level
-setup, scan data input          func, mbist, ss     -0.340 ns, 3 endpoints        ``signoff``, top level
+setup, scan data input          func, mbist, ss     -0.163 ns, 2 endpoints        ``signoff``, top level
 scan shift simulation           unit delay          20 of 20 chains pass          ``make scan-shift``
 ==============================  ==================  ============================  =========================

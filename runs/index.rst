@@ -23,6 +23,10 @@ top-8     jet_trigger  904fcc8           GDS, whole sign-off  -0.877    -10.86  
 top-9     jet_trigger  d4c6d9c           GDS, whole sign-off  -0.880    -9.193    -0.004     0         0    462,226 um2    branch per tap; SRAM clock buffers
 top-10    jet_trigger  0993266           GDS, whole sign-off  -0.340    -0.409    +0.013     0         0    461,921 um2    input stage fixed; ECO stage; clocks pass
 top-11    jet_trigger  top-10 route      GDS, flow            -3.980    -9.350    +0.050     0         0    \-             diodes first in the ECO; rerouted net
+top-12    jet_trigger  afb54b1           global route, flow   -2.520    \-        +0.040     \-        \-   \-             chain domains joined; channel congested
+top-13    jet_trigger  3513702 (part)    clock tree, flow     -2.662    -182.3    \-         \-        \-   \-             chains after placement; scan enable
+TOP14ROW
+top-15    jet_trigger  3513702           detailed route       -0.430    \-        +0.030     \-        \-   \-             input band crowded; route stopped at 4,901
 ========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst.
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst.
