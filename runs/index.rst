@@ -25,7 +25,7 @@ top-10    jet_trigger  0993266           GDS, whole sign-off  -0.340    -0.409  
 top-11    jet_trigger  top-10 route      GDS, flow            -3.980    -9.350    +0.050     0         0    \-             diodes first in the ECO; rerouted net
 top-12    jet_trigger  afb54b1           global route, flow   -2.520    \-        +0.040     \-        \-   \-             chain domains joined; channel congested
 top-13    jet_trigger  3513702 (part)    clock tree, flow     -2.662    -182.3    \-         \-        \-   \-             chains after placement; scan enable
-TOP14ROW
+top-14    jet_trigger  top-10 placement  GDS, whole sign-off  -0.163    -0.258    +0.057     0         0    461,165 um2    SRAM taps split; skew met; new ECO
 top-15    jet_trigger  3513702           detailed route       -0.430    \-        +0.030     \-        \-   \-             input band crowded; route stopped at 4,901
 ========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 

@@ -41,9 +41,32 @@ fixed, and the step was run again.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole ``signoff run --record`` on this run's final database: ``SIGNOFF OPEN jet_trigger (not signed off): 27
+passed; open: antenna, slack, electrical``. DRC, LVS, routing, IR drop, equivalence, gate simulation, the clock checks,
+the port budgets and hold pass. A first whole run failed ``lvs`` and ``levels`` as well, because the partition's GDS,
+rebuilt with the new stitch script, differs from the signed one in its time stamp (``no run of its own has judged this
+GDS``). The partition's whole run on its rebuild gave SIGNOFF PASS with 28 passed, and the top's second run above
+followed it.
 
-The flat checks on this run's sign-off outputs and the partition's:
+==============================  ==============================  ==============================
+Figure                          top-10                          top-14
+==============================  ==============================  ==============================
+setup at ss                     -0.340 ns (3 endpoints)         -0.163 ns (2)
+hold at ff                      +0.013 ns                       +0.057 ns
+slew misses at ss, tt           200, 40                         96, 12
+capacitance misses              6                               1
+antenna nets                    64                              35
+DRC, LVS                        clean                           clean
+cell area                       461,921 um2                     461,165 um2
+==============================  ==============================  ==============================
+
+The setup miss is the same chain 16 lockup connection as in top-10. The worst slews, 1.2 ns at ss, are
+on a net from a ``clkbuf_16`` at (1,221, 1,053) um into the channel between latency RAMs 1 and 2, and on its diodes,
+where the sizing step has no larger cell. The capacitance miss is latency RAM 2's ``dout0[10]`` (28.68 fF against
+27.56).
+
+The flat checks ran on the outputs of the first whole run (the same database) and the partition's sign-off of its
+rebuild:
 
 * flat timing: 121 passed, 2 failed. Insertion 5.480 ns at ss and 2.034 ns at ff (limit 6.0). Skew 0.662 ns at ss
   and 0.287 ns at ff (limit 0.7), where top-10 had 0.867 ns at ss. Arrivals at ss::
@@ -60,7 +83,10 @@ The flat checks on this run's sign-off outputs and the partition's:
   The reset reaches those registers through a chain of 26 repair buffers that runs through the top's reset
   loads, and top-10 met the same path into ``u_finder3`` by 0.064 ns only. Hold passes at ss and ff in every mode.
 * partition budgets: 14 of 18 rows hold. The rows that fail are this recovery path into ``u_finder3``'s ``rst_n``.
-* SRAM slack: every pin group over 1.0 ns in func at ss (estimates).
+* SRAM slack: every pin group over 1.0 ns in func at ss, the least 2.129 ns at readout RAM 1's ``din0``, and hold at
+  ff by 0.232 ns at least (estimates).
+* IR split: top 0.285%, partition 0.0074%, together 0.293% (VDD).
+* scan shift: 20 of 20 chains on this run's netlist, 1,528 cycles.
 
 The layout picture ``pictures/jet_trigger_final.png`` is this run's GDS, and ``pictures/jet_trigger_clocks.png`` the
 flow's final image of its clock nets.
