@@ -11,7 +11,18 @@ Clocks
 ``clk`` enters at the south edge near the southwest corner, next to the ASIC's clock cleaner, and must be free of glitches
 whenever either reset is released. Every port budget counts from the mean arrival of ``clk`` at the block's port
 registers, so the integrator balances the neighbouring blocks' clocks with that arrival. The Liberty view gives the
-block's insertion delay at each corner.
+block's insertion delay at each corner. In run top-14, from the ``clk`` pin, the mean arrivals at the port registers in
+func were:
+
+=============  ==============  ==================
+Corner         ``clk`` (ns)    ``axi_clk`` (ns)
+=============  ==============  ==================
+ss_100C_1v60   4.738           4.719
+tt_025C_1v80   2.643           2.592
+ff_n40C_1v95   1.743           1.705
+=============  ==============  ==================
+
+Every port register lies within 0.17 ns of its mean at ss (sign-off ``clocks``).
 
 The AXI4-Lite master runs on the rising edges of ``clk`` that close the cycles in which ``axi_phase`` is high. Those edges
 are the rising edges of the block's ``axi_clk``. ``axi_phase`` keeps toggling through a reset of either domain alone, so
@@ -104,21 +115,21 @@ and no session printed a warning. The constraint files equal the constraints tha
 corner, apart from the number format, the load unit and the library names in the SRAM derates. With the hand-off
 netlists, the top's SPEF, the partition's SPEF under each instance and the func constraints at ss_100C_1v60, OpenSTA
 gives the setup figures of the flat timing (worst -0.901 ns, total -13.015 ns). It was run again on run top-9 with
-finder-5: every view was written without a warning, and no port path passed an SRAM at any corner. It was run last on
-run top-10 (the sizes below) with the partition's sign-off on the same RTL, and every view was written without a
-warning.
+finder-5: every view was written without a warning, and no port path passed an SRAM at any corner. It was run on
+run top-10 with the partition's sign-off on the same RTL, and last on run top-14 (the sizes below) with the
+partition's sign-off of its rebuild, and every view was written without a warning.
 
 =========================  ================  ================
 View                       jet_trigger       jet_finder
 =========================  ================  ================
-GDS                        127.8 MB          28.6 MB
-LEF                        0.2 MB            0.1 MB
+GDS                        133.0 MB          28.6 MB
+LEF                        0.3 MB            0.1 MB
 Liberty, each corner       0.8 MB            0.3 MB
-netlist                    5.3 MB            3.1 MB
-netlist with power pins    7.8 MB            4.7 MB
-SPEF, each corner          57.9 to 60.1 MB   29.0 to 29.6 MB
+netlist                    5.6 MB            3.1 MB
+netlist with power pins    8.2 MB            4.7 MB
+SPEF, each corner          59.9 to 62.0 MB   29.0 to 29.6 MB
 SDC, each mode and corner  0.7 MB            0.2 to 0.3 MB
-all views                  326.5 MB          126.8 MB
+all views                  338.8 MB          126.8 MB
 =========================  ================  ================
 
 SRAM macro slack
