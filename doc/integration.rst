@@ -22,7 +22,7 @@ tt_025C_1v80   2.643           2.592
 ff_n40C_1v95   1.743           1.705
 =============  ==============  ==================
 
-Every port register lies within 0.17 ns of its mean at ss (sign-off ``clocks``).
+Every port register lies within 0.18 ns of its mean at ss (sign-off ``clocks``).
 
 The AXI4-Lite master runs on the rising edges of ``clk`` that close the cycles in which ``axi_phase`` is high. Those edges
 are the rising edges of the block's ``axi_clk``. ``axi_phase`` keeps toggling through a reset of either domain alone, so
