@@ -57,9 +57,8 @@ Scan chains
 
 Chains 4k to 4k+3 lie in partition k (``u_finderk``) and chains 16 to 19 in the top. Each chain is stitched by location
 and enters and leaves its partition at the partition's own ``scan_in`` and ``scan_out`` pins. Within a chain the flops of
-one clock domain follow each other, and each domain's run may start at either side and go either way, so that the
-last flop of one domain lies as close as possible to the first flop of the next. Where a chain passes from one domain
-to the next, a lockup latch (``sky130_fd_sc_hd__dlxtn``) is placed after the last flop of the first domain. It is open while the clock of that flop
+one clock domain follow each other. Where a chain passes from one domain to the next, a lockup latch
+(``sky130_fd_sc_hd__dlxtn``) is placed after the last flop of the first domain. It is open while the clock of that flop
 is low and holds the shifted bit for half a cycle against the skew between the two branches of the tree. The
 domains are named by their functional clocks. In test mode both run on ``scan_clk``, since the ``axi_clk`` divider and
 the configuration words' gates are held open.
@@ -184,8 +183,8 @@ the top level and flat across both levels. The one setup miss is a scan connecti
 on the falling edge of ``axi_clk``, through about 2 mm of repeaters to the scan data input of latency RAM 0's
 ``port0_capture[31]``. Sign-off times it in func and mbist, where ``scan_en`` is held low, because the flop's setup
 check at its scan data input does not depend on the scan enable. In shift, at 20 MHz, the connection meets setup.
-Chains whose domains are joined at their nearest ends put this connection at 0.2 mm (run top-15), but that placement
-has not been routed yet.
+Chains whose domains are joined at their nearest ends put this connection at 0.2 mm (run top-15), but neither
+placement tried with them routed (runs top-12 and top-15), so the chains are stitched as in run top-10.
 
 ==============================  ==================  ============================  =========================
 Check                           Mode, corner        Result                        From

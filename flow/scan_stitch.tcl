@@ -23,8 +23,8 @@ proc clock_domain {inst} {
 }
 
 # A chain snakes through its flops in an even number of rows, east to west and back, so that it starts and ends at
-# the east side, or at the west side when asked.
-proc snake {flops {first_side east}} {
+# the east side.
+proc snake {flops} {
   set flops [lsort -integer -index 2 $flops]
   set y_low [lindex $flops 0 2]
   set y_high [lindex $flops end 2]
@@ -39,7 +39,7 @@ proc snake {flops {first_side east}} {
         lappend members $flop
       }
     }
-    if {($row % 2 == 0) == ($first_side eq "east")} {
+    if {$row % 2 == 0} {
       lappend ordered {*}[lsort -integer -decreasing -index 1 $members]
     } else {
       lappend ordered {*}[lsort -integer -increasing -index 1 $members]
@@ -73,53 +73,6 @@ proc port_net {name} {
 proc fed_by_port {inst} {
   set net [[$inst findITerm D] getNet]
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
-}
-
-proc distance {first second} {
-  lassign [$first getLocation] x1 y1
-  lassign [$second getLocation] x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-
-# The connection from one domain's last flop to the next domain's first runs from the lockup latch, open on the low
-# half of the first domain's clock, to the next rising edge of clk. In function that leaves half an axi_clk high
-# phase, 6.2 ns, and a 2 mm connection from the mask words to the latency buffer missed it by 0.34 ns (run top-10).
-# Each snake may therefore start on either side and run either way, and the choice puts the ends of neighbouring
-# domains closest together.
-proc join_domains {domains} {
-  set choices {}
-  foreach flops $domains {
-    set forms {}
-    foreach side {east west} {
-      set order [snake $flops $side]
-      lappend forms $order [lreverse $order]
-    }
-    lappend choices $forms
-  }
-  set best {}
-  set best_length ""
-  set count [llength $choices]
-  if {$count > 5} {
-    error "scan: a chain spans $count clock domains"
-  }
-  set combinations [expr {int(pow(4, $count))}]
-  for {set code 0} {$code < $combinations} {incr code} {
-    set pieces {}
-    set value $code
-    foreach forms $choices {
-      lappend pieces [lindex $forms [expr {$value % 4}]]
-      set value [expr {$value / 4}]
-    }
-    set length 0
-    for {set index 1} {$index < $count} {incr index} {
-      set length [expr {$length + [distance [lindex $pieces $index-1 end] [lindex $pieces $index 0]]}]
-    }
-    if {$best_length eq "" || $length < $best_length} {
-      set best $pieces
-      set best_length $length
-    }
-  }
-  return $best
 }
 
 # Where a chain passes from one clock domain to the next, a latch that is open while the clock of the flop before it
@@ -201,11 +154,7 @@ for {set part 0} {$part < $chain_count} {incr part} {
   foreach member $members {
     dict lappend pieces [lindex $member 3] [lrange $member 0 2]
   }
-  if {[dict size $pieces] == 1} {
-    set pieces [lmap {domain flops} $pieces { snake $flops }]
-  } else {
-    set pieces [join_domains [dict values $pieces]]
-  }
+  set pieces [lmap {domain flops} $pieces { snake $flops }]
 
   set last [lindex $pieces end]
   set end [llength $last]

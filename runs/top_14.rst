@@ -4,8 +4,9 @@ top-14: SRAM channel taps split by width, ECO in sessions, on top-10's placement
 This run keeps top-10's placement, with the chains as top-10 stitched them, and takes it from clock tree synthesis
 with the SRAM channel taps split by width (commit afb54b1) through routing and the ECO stage in its new form (commits
 1001d91 and de8f373). It was built in a work folder of its own with the flow's own steps and eight threads, from a
-copy of top-10's placed database, and not by ``make``: the committed stitch script now joins the domains of chain 16
-at their nearest ends, which makes a different placement (runs top-12, top-13 and top-15). Its final files were then
+copy of top-10's placed database, while the stitch changes of runs top-12 to top-16 were tried. Those changes were
+taken back, so at the final commit the placement inputs equal top-10's and ``make`` builds this placement again. The
+clock tree and global route ran with four threads, the detailed route and the ECO with eight. Its final files were
 copied into the build folder for sign-off.
 
 Clock tree and routing

@@ -44,5 +44,6 @@ x 0 to 300 um, y 1,800 to 2,000     1,852, 37.9%                    1,380, 25.7%
 x 300 to 430 um, y 1,150 to 1,350   951, 21.1%                      783, 24.3%
 ==================================  ==============================  ==============================
 
-The run was stopped after 58 minutes of detailed routing. The next step is to hold that strip's density at placement (a partial blockage, or padding for the grid
-registers there) before the chains are stitched after global placement again.
+The run was stopped after 58 minutes of detailed routing. A partial blockage at 28% over that strip during global
+placement was tried next (run top-16).
+

@@ -44,7 +44,7 @@ export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_FLOW)/pins.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 16
-# mask words placed beside their lanes, then released and the chains stitched after global placement
+# mask words placed beside their lanes, then the chains stitched
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_FLOW)/mask_words.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/mask_words_release.tcl
 # The mask words and their AXI read mux gather in the input band beside P2, where a density of 0.50 packed 100 um

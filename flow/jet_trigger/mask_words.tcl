@@ -80,3 +80,5 @@ for {set pair 0} {$pair < 8} {incr pair} {
     error "mask_words: [expr {[llength $cells] - $index}] cells of lanes [expr {2 * $pair}] and [expr {2 * $pair + 1}] found no site"
   }
 }
+
+source [file join [file dirname [info script]] .. scan_stitch.tcl]

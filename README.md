@@ -20,14 +20,15 @@ SIGNOFF PASS, run finder-5, commit fc60f55; again, 28 passed, on its rebuild fro
 script, which gave the same placed database, netlist and views but a GDS with a new time stamp). The top level is routed
 to GDS with the partitions' and SRAMs' GDS merged, a scripted clock spine and a scripted ECO stage after routing. The
 figures below come from run top-14 unless another run is named: top-10's placement (commit 0993266) taken from clock
-tree synthesis with the flow files of commit de8f373, in a work folder of its own, since the committed scan stitch now
-makes a different placement (runs top-12, top-13 and top-15, which did not route yet). The whole `signoff` run of top-14
-gives SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, IR drop, hold and the clock checks clean, and three items
-open, each listed in `signoff/pending`: a setup miss of 0.163 ns at ss on the chain 16 lockup connection, which sign-off
-times in function, slew (96 pins at ss) with one capacitance miss, and 35 antenna nets. Flat, insertion (5.480 ns) and
-skew (0.662 ns at ss, 0.287 ns at ff) now pass and hold passes everywhere; flat setup misses by 0.187 ns on a lane input
-and on the synchronized core reset into `u_finder3`, which also fails four rows of the partition budgets. All are listed
-below and in `signoff/pending`. What is closed and open:
+tree synthesis with the flow files of commit de8f373, in a work folder of its own. At the final commit the placement
+inputs equal those of top-10 again, since the two scan stitch changes tried for the lockup connection (runs top-12 to
+top-16) gave placements that did not route, so `make` builds the same placement and the clock, route and ECO scripts of
+top-14. The whole `signoff` run of top-14 gives SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, IR drop, hold and
+the clock checks clean, and three items open, each listed in `signoff/pending`: a setup miss of 0.163 ns at ss on the
+chain 16 lockup connection, which sign-off times in function, slew (96 pins at ss) with one capacitance miss, and 35
+antenna nets. Flat, insertion (5.480 ns) and skew (0.662 ns at ss, 0.287 ns at ff) now pass and hold passes everywhere;
+flat setup misses by 0.187 ns on a lane input and on the synchronized core reset into `u_finder3`, which also fails four
+rows of the partition budgets. All are listed below and in `signoff/pending`. What is closed and open:
 
 | Item | State |
 |---|---|
@@ -39,7 +40,7 @@ below and in `signoff/pending`. What is closed and open:
 | partition whole `signoff` run | SIGNOFF PASS (finder-5), figures recorded in `runs/signoff.csv`; again SIGNOFF PASS, 29 passed, on the same database with the top's current RTL (commit 01dc81d), since its bench is the top's; and SIGNOFF PASS, 28 passed, on its rebuild from placement (commit afb54b1), whose GDS the top's `levels` and LVS checks need signed off |
 | top floorplan | input band widened from 250 to 430 um after the trial global routes of top-1 (115,337 overflows) and top-2 (26,120); no rows in the channels between partitions; placed at a density of 0.35 without the placer's timing and routability modes; tower mask words placed by script beside their lanes, after which global routing ends without overflow (top-7) |
 | top clock tree | scripted spine of `clkbuf_16` from the root at the southwest corner: a trunk up the input band to the middle of the die, four row hubs there for the input band and four in the merge band, a branch for each tap and each partition pin, taps of at most 300 registers split at gaps of 100 um in height and, from commit afb54b1, where a group is wider than 350 um (the SRAM channels), with the tree builder's leaf trees below them, the `axi_clk` divider at the root with its own trunk and row hubs for the gates, a buffer beside each SRAM clock pin, and leaf balancing with clock delay cells (specification, Clock tree; reviewed before its first run and again for the input band trunk). Sign-off `clocks` passes (top-14), clock pin slew at tt included. Flat at ss (top-14): every flop and macro between 4.82 and 5.48 ns, skew 0.662 ns (top-10: 0.867 ns, with the SRAM channels' first tree nets routed round a macro); picture of the clock nets in `runs/pictures/jet_trigger_clocks.png` |
-| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-14): detailed route and the ECO's routes without violations; whole `signoff` run with `--record`: SIGNOFF OPEN, 27 passed; DRC, LVS, routing, IR, equivalence, gate simulation, hold, clocks and port budgets pass; open: setup -0.163 ns at ss (the chain 16 lockup connection timed in function, 2 endpoints), 96 slew misses at ss and 12 at tt (the worst on nets through the channel between latency RAMs 1 and 2, whose drivers are at their largest size) and one capacitance miss at a macro output (28.68 fF against 27.56), 35 antenna nets. The committed stitch (chains after global placement, domains joined at their nearest ends) moves the lockup connection to 0.2 mm, but its placement crowds the input band's east side and detailed routing did not converge (top-15, stopped at 4,901 violations) |
+| top routing, GDS, whole `signoff` run | routed and merged to GDS (top-14): detailed route and the ECO's routes without violations; whole `signoff` run with `--record`: SIGNOFF OPEN, 27 passed; DRC, LVS, routing, IR, equivalence, gate simulation, hold, clocks and port budgets pass; open: setup -0.163 ns at ss (the chain 16 lockup connection timed in function, 2 endpoints), 96 slew misses at ss and 12 at tt (the worst on nets through the channel between latency RAMs 1 and 2, whose drivers are at their largest size) and one capacitance miss at a macro output (28.68 fF against 27.56), 35 antenna nets. Joining the chain's domains at their nearest ends moves the lockup connection to 0.2 mm, but stitched before global placement it changed the placement enough to congest the channel between latency RAMs 1 and 2 (top-12), and stitched after it the input band's east side crowded and detailed routing did not converge (top-15, stopped at 4,901 violations); both were taken back |
 | top ECO stage | scripted (`flow/jet_trigger/eco*.tcl`, `make eco-jet_trigger`, run by `make finish`), each step a session of its own: repair on parasitics extracted with the kit's worst- and best-case rules and an incremental route; on a second extraction, the drivers of nets still over their limits sized up in place; antenna diodes with every routed cell locked and their route. In top-14: setup in the flow's view -0.65 to -0.20 ns, slew misses 214 to 91, 847 diodes routed in 18 minutes (86 in top-10), 35 antenna nets left (64 in top-10) |
 | four-state simulation | passes on the RTL, in CI (`scripts/four_state_simulation.sh`) |
 | scan shift simulation | passes on both levels' final netlists: 20 chains, 1,528 cycles (top-14) |
