@@ -42,4 +42,4 @@ diodes                          208                 131                 82
 
 The new chain order changed the placement, because the chains were stitched before global placement and their nets
 pulled on it, and this placement loaded the channel more. The run was stopped before detailed routing. The chains
-are now stitched after global placement (run top-13).
+were then stitched after global placement (run top-13).

@@ -1,7 +1,7 @@
 top-13: chains stitched after global placement, first attempt
 ===============================================================
 
-The top's chains are now stitched after global placement (commit 3513702 in its final form), so their nets no
+The top's chains were stitched after global placement in this run (commit 3513702 in its final form), so their nets no
 longer pull on it and the chains follow the flops' final places. In this first attempt the scan enable inverters
 stayed where the stitch puts them, at the first flop of each group of 64, since global placement no longer moves
 them. After the clock tree, repair met the scan enable pins, which the flow times (sign-off holds ``scan_en``
