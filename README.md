@@ -16,19 +16,19 @@ The scan chains, test pins and MBIST are described for the test engineer in *Jet
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and signed off at its own level (whole `signoff` run
-SIGNOFF PASS, run finder-5, commit fc60f55; again, 28 passed, on its rebuild from placement with the current stitch
-script, which gave the same placed database, netlist and views but a GDS with a new time stamp). The top level is routed
-to GDS with the partitions' and SRAMs' GDS merged, a scripted clock spine and a scripted ECO stage after routing. The
-figures below come from run top-14 unless another run is named: top-10's placement (commit 0993266) taken from clock
-tree synthesis with the flow files of commit de8f373, in a work folder of its own. At the final commit the placement
-inputs equal those of top-10 again, since the two scan stitch changes tried for the lockup connection (runs top-12 to
-top-16) gave placements that did not route, so `make` builds the same placement and the clock, route and ECO scripts of
-top-14. The whole `signoff` run of top-14 gives SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, IR drop, hold and
-the clock checks clean, and three items open, each listed in `signoff/pending`: a setup miss of 0.163 ns at ss on the
-chain 16 lockup connection, which sign-off times in function, slew (96 pins at ss) with one capacitance miss, and 35
-antenna nets. Flat, insertion (5.480 ns) and skew (0.662 ns at ss, 0.287 ns at ff) now pass and hold passes everywhere;
-flat setup misses by 0.187 ns on a lane input and on the synchronized core reset into `u_finder3`, which also fails four
-rows of the partition budgets. All are listed below and in `signoff/pending`. What is closed and open:
+SIGNOFF PASS, run finder-5, commit fc60f55; again, 28 passed, on its rebuild from placement with the stitch script of
+commit afb54b1, which gave the same placed database, netlist and views but a GDS with a new time stamp). The top level
+is routed to GDS with the partitions' and SRAMs' GDS merged, a scripted clock spine and a scripted ECO stage after
+routing. The figures below come from run top-14 unless another run is named: top-10's placement (commit 0993266) taken
+from clock tree synthesis with the flow files of commit de8f373, in a work folder of its own. At the final commit the
+placement inputs equal those of top-10 again, since the two scan stitch changes tried for the lockup connection (runs
+top-12 to top-16) gave placements that did not route, so `make` builds the same placement and the clock, route and ECO
+scripts of top-14. The whole `signoff` run of top-14 gives SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, IR
+drop, hold and the clock checks clean, and three items open, each listed in `signoff/pending`: a setup miss of 0.163 ns
+at ss on the chain 16 lockup connection, which sign-off times in function, slew (96 pins at ss) with one capacitance
+miss, and 35 antenna nets. Flat, insertion (5.480 ns) and skew (0.662 ns at ss, 0.287 ns at ff) now pass and hold passes
+everywhere; flat setup misses by 0.187 ns on a lane input and on the synchronized core reset into `u_finder3`, which
+also fails four rows of the partition budgets. All are listed below and in `signoff/pending`. What is closed and open:
 
 | Item | State |
 |---|---|
