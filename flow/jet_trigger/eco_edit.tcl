@@ -46,6 +46,31 @@ proc add_buffer {master name input x y} {
   return $output
 }
 
+# A buffer of its own master and name that takes over the driver's side of the net, so that the net keeps its name and
+# the ports on it. Returns the new net between the driver and the buffer.
+proc add_driver_buffer {master name net x y} {
+  set block [ord::get_db_block]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set input [odb::dbNet_create $block "${name}_net"]
+  $driver disconnect
+  $driver connect $input
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$buffer findITerm $pin] connect [$block findNet $supply]
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_edited_nets [$input getName] [$net getName]
+  return $input
+}
+
 # the net's diodes go, and the net is routed again
 proc strip_diodes {net} {
   set count 0
