@@ -62,4 +62,8 @@ The stitch change is therefore not in the project yet: the top would stop in its
 the router's stop is the next thing to clear, for instance by routing the ECO's changes in a session whose pin access
 covers the macro pins from the start, before the change goes in with a whole run.
 
-No layout picture was made of this run.
+The congestion map of the trial global route on the clock tree database (``make image LEVEL=jet_trigger
+REPORT_STAGE=4_cts`` in the run's work folder, scaled to half size with ImageMagick) shows no hot spot in the channels
+between partitions:
+
+.. image:: pictures/jet_trigger_top23_congestion.png
