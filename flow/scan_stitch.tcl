@@ -22,9 +22,39 @@ proc clock_domain {inst} {
   return $domain
 }
 
-# A chain snakes through its flops in an even number of rows, east to west and back, so that it starts and ends at
-# the east side.
+# Hardened blocks split the level into columns, west of them and east of them. A chain snakes through each column
+# apart, the west one from its east side and back to it, then the east one from its west side, so that it crosses the
+# blocks twice for each domain and not in every row. In run top-20 the rows ran across the partition column, and the
+# scan data and scan enable nets that crossed it, 600 um on met1 in the channels between partitions, reached 1.6 ns of
+# slew at ss. A level without blocks is one column.
+set ::column_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "jet_finder"} {
+    lappend ::column_edges [[$inst getBBox] xMin]
+  }
+}
+proc column_of {x} {
+  if {[llength $::column_edges] > 0 && $x >= [tcl::mathfunc::min {*}$::column_edges]} {
+    return 1
+  }
+  return 0
+}
+
 proc snake {flops} {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [column_of [lindex $flop 1]] $flop
+  }
+  set ordered {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    lappend ordered {*}[snake_rows [dict get $columns $column] [expr {$column == 0 ? "-decreasing" : "-increasing"}]]
+  }
+  return $ordered
+}
+
+# A chain snakes through its flops in an even number of rows, east to west and back, so that it starts and ends at
+# the east side, or west to east and back.
+proc snake_rows {flops first} {
   set flops [lsort -integer -index 2 $flops]
   set y_low [lindex $flops 0 2]
   set y_high [lindex $flops end 2]
@@ -40,9 +70,9 @@ proc snake {flops} {
       }
     }
     if {$row % 2 == 0} {
-      lappend ordered {*}[lsort -integer -decreasing -index 1 $members]
+      lappend ordered {*}[lsort -integer $first -index 1 $members]
     } else {
-      lappend ordered {*}[lsort -integer -increasing -index 1 $members]
+      lappend ordered {*}[lsort -integer [expr {$first eq "-decreasing" ? "-increasing" : "-decreasing"}] -index 1 $members]
     }
   }
   return [lmap flop $ordered { lindex $flop 0 }]
@@ -95,9 +125,20 @@ proc lockup {flop data name} {
 proc scan_enable_tree {flops} {
   set block [ord::get_db_block]
   set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
+  set groups {}
+  set group {}
+  foreach flop $flops {
+    if {[llength $group] == 64 || ([llength $group] > 0 &&
+        [column_of [lindex [[lindex $group 0] getLocation] 0]] != [column_of [lindex [$flop getLocation] 0]])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $flop
+  }
+  lappend groups $group
   set leaves {}
-  for {set first 0} {$first < [llength $flops]} {incr first 64} {
-    set group [lrange $flops $first [expr {$first + 63}]]
+  set first 0
+  foreach group $groups {
     set leaf [odb::dbInst_create $block $inverter "scan_enable_leaf_$first"]
     set output [odb::dbNet_create $block "scan_enable_$first"]
     [$leaf findITerm Y] connect $output
@@ -107,10 +148,22 @@ proc scan_enable_tree {flops} {
     $leaf setLocation {*}[[lindex $group 0] getLocation]
     $leaf setPlacementStatus PLACED
     lappend leaves $leaf
+    incr first [llength $group]
   }
   set scan_enable [[$block findBTerm scan_en] getNet]
-  for {set first 0} {$first < [llength $leaves]} {incr first 8} {
-    set group [lrange $leaves $first [expr {$first + 7}]]
+  set groups {}
+  set group {}
+  foreach leaf $leaves {
+    if {[llength $group] == 8 || ([llength $group] > 0 &&
+        [column_of [lindex [[lindex $group 0] getLocation] 0]] != [column_of [lindex [$leaf getLocation] 0]])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $leaf
+  }
+  lappend groups $group
+  set first 0
+  foreach group $groups {
     set driver [odb::dbInst_create $block $inverter "scan_enable_driver_$first"]
     set output [odb::dbNet_create $block "scan_enable_branch_$first"]
     [$driver findITerm A] connect $scan_enable
@@ -120,6 +173,7 @@ proc scan_enable_tree {flops} {
     }
     $driver setLocation {*}[[lindex $group 0] getLocation]
     $driver setPlacementStatus PLACED
+    incr first [llength $group]
   }
 }
 
