@@ -144,7 +144,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, $rewired of them had wires"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+route_changes -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

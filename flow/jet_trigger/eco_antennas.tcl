@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DATABASE).odb 5_1_grt.sdc
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_edit.tcl]
 
 # The diodes go into free sites and no routed cell moves. In the session of the ECO's first route, the route after the
 # diodes began at 28,343 violations and took 86 minutes, and it moved enough other nets to leave 64 antenna nets in
@@ -33,14 +34,13 @@ foreach inst $diodes {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
 if {[repair_antennas -ratio_margin 10]} {
-  detailed_route {*}$route_args
+  route_changes {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_diodes.log
 
 # A pin that its diodes leave over the rule joins its driver only through a layer above the one in breach, and in
 # run top-17 repair had put 11 diodes on each of three SRAM data inputs to no effect. Such a pin gets a buffer beside
 # it, whose input takes the long wire, and the diodes of its net go. Those new wires get their own diodes.
-source [file join [file dirname [info script]] eco_edit.tcl]
 set violations [antenna_violations $::env(REPORTS_DIR)/eco_antennas_diodes.log]
 dict for {name pins} $violations {
   if {[[$block findNet $name] getSigType] eq "CLOCK"} {
@@ -69,7 +69,7 @@ if {[dict size $violations] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_antennas.rpt
-  detailed_route {*}$route_args
+  route_changes {*}$route_args
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -77,7 +77,7 @@ if {[dict size $violations] > 0} {
     }
   }
   if {[repair_antennas -ratio_margin 10]} {
-    detailed_route {*}$route_args
+    route_changes {*}$route_args
   }
 }
 foreach inst $locked {

@@ -140,3 +140,34 @@ proc buffer_antenna_pins {net pins} {
   return $count
 }
 set ::antenna_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] antenna_buffer_*]]
+
+# Detailed routing of the changed nets. On the column-stitched top of run top-23 it stopped at once with DRT-1231 on a
+# readout RAM address pin whose net the ECO had not touched. Each net named in such an error loses its wires and the
+# route is run again, so that the router takes it as a new net.
+proc route_changes {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set rewired 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        error "eco: pin name $pin not understood"
+      }
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $pin has no access point, net [$net getName] routed anew"
+        incr rewired
+      }
+    }
+    if {$rewired == 0} {
+      error "eco: detailed route failed ($message)"
+    }
+  }
+  error "eco: detailed route still failed after $attempt attempts on pins without access points"
+}
