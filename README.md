@@ -33,6 +33,15 @@ been made with it, so the release figures do not include it. From commit c8da484
 floorplan check on the placed databases, since on the routed partition its utilization window for the placed design
 failed (56.9% against 48 to 56%).
 
+Later commits, none yet in a full run, go after the slew misses by cause. The ECO's sizing step puts a repeater halfway
+along long nets, beside the macro that an upright net goes round, and on nets driven to a port or from a partition
+(run top-22: 80 slew pins after the step against 88 on the release run's repaired database). The top's scan chains are
+stitched by column, west and east of the partitions, instead of in rows across the whole die (run top-23: nets across
+the partition column 275 to 126, slew misses on extracted parasitics before the ECO 164 to 67, none on scan enable).
+Top-23's ECO route stopped on a pin without an access point (DRT-1231) on a net that the ECO had not changed, so the
+ECO now unroutes such a net and routes again. Holding met1 out of the partition channels at global route did not help
+(run top-21).
+
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
