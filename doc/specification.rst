@@ -184,7 +184,9 @@ Scan
 ----
 
 Twenty chains are stitched by location: chains 4k to 4k+3 in partition k and chains 16 to 19 in the top. No chain is
-longer than 1,500 flops, and none ends on the first stage of a synchronizer. The scan ports are declared in the RTL at
+longer than 1,500 flops, and none ends on the first stage of a synchronizer. At the top, each clock domain's part of a
+chain runs through the input band first and then through the region east of the partitions, so that a chain crosses the
+partition column twice for each domain and the channels between partitions carry few scan nets. The scan ports are declared in the RTL at
 both levels, with the outputs tied low until the flow stitches the chains. Configuration words are clock gated per word,
 with the gate's test enable on ``test_mode``.
 
