@@ -72,11 +72,20 @@ route: cts
 eco_script = $(wildcard flow/$(LEVEL)/eco.tcl)
 eco_session = ECO_DATABASE=$(3) ECO_OUTPUT=$(4) ECO_STEP=$(5) $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/$(1).tcl \
 	  RUN_LOG_NAME_STEM=5_4_$(2)
-eco_command = $(call eco_session,eco_parasitics,eco_parasitics_1,5_3_fillcell) && \
-	  $(call eco_session,eco,eco_repair,5_3_fillcell,5_4_eco_repair,repair) && \
+# A session whose route stopped on a pin without access point runs again, with that pin's instance listed
+# (eco_edit.tcl). Each attempt's log is kept.
+logs = $(build)/logs/sky130hd/$(LEVEL)/base
+eco_routed_session = for attempt in 1 2 3; do \
+	    $(call eco_session,$(1),$(2),$(3),$(4),$(5)) && break; \
+	    cp $(logs)/5_4_$(2).log $(logs)/5_4_$(2)_attempt$$attempt.log; \
+	    grep -q 'DRT-1231' $(logs)/5_4_$(2).log && [ $$attempt -lt 3 ] || exit 1; \
+	  done
+eco_command = rm -f $(results)/eco_access_instances.txt && \
+	  $(call eco_session,eco_parasitics,eco_parasitics_1,5_3_fillcell) && \
+	  $(call eco_routed_session,eco,eco_repair,5_3_fillcell,5_4_eco_repair,repair) && \
 	  $(call eco_session,eco_parasitics,eco_parasitics_2,5_4_eco_repair) && \
-	  $(call eco_session,eco,eco_resize,5_4_eco_repair,5_4_eco_resize,resize) && \
-	  $(call eco_session,eco_antennas,eco_antennas,5_4_eco_resize,5_route) && \
+	  $(call eco_routed_session,eco,eco_resize,5_4_eco_repair,5_4_eco_resize,resize) && \
+	  $(call eco_routed_session,eco_antennas,eco_antennas,5_4_eco_resize,5_route) && \
 	  ECO_REPORT=1 $(call eco_session,eco_parasitics,eco_parasitics_3,5_route)
 eco: route
 	$(if $(eco_script),$(call stage_recipe,eco,$(eco_command),$(results)/5_route_slow.spef,route),@echo "$(LEVEL) eco: none")

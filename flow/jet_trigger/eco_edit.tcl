@@ -141,33 +141,56 @@ proc buffer_antenna_pins {net pins} {
 }
 set ::antenna_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] antenna_buffer_*]]
 
-# Detailed routing of the changed nets. On the column-stitched top of run top-23 it stopped at once with DRT-1231 on a
-# readout RAM address pin whose net the ECO had not touched. Each net named in such an error loses its wires and the
-# route is run again, so that the router takes it as a new net.
+# Detailed routing of the changed nets. On the column-stitched top of run top-23 it stopped in its second pass with
+# DRT-1231 on a readout RAM address pin whose net the ECO had not touched, and in run top-24 the next three address
+# bits of the same port stopped it in turn. A route run again in the same session after the error kept the shapes of
+# the failed attempt and ended at four times its violations, so each instance named in the error is written to a
+# list, the session fails, and the make recipe runs it again. Every session of the stage then routes the signal nets
+# of the listed instances anew.
+set ::access_list $::env(RESULTS_DIR)/eco_access_instances.txt
+
 proc route_changes {args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set rewired 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        error "eco: pin name $pin not understood"
-      }
-      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  set listed {}
+  if {[file exists $::access_list]} {
+    set channel [open $::access_list]
+    set listed [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set rewired 0
+  foreach name $listed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "eco: $pin has no access point, net [$net getName] routed anew"
         incr rewired
       }
     }
-    if {$rewired == 0} {
-      error "eco: detailed route failed ($message)"
+  }
+  if {[llength $listed] > 0} {
+    puts "eco: $rewired nets of [join $listed {, }] routed anew"
+  }
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set added {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    if {![regexp {^(.*)/[^/]+$} $pin -> name]} {
+      error "eco: pin name $pin not understood"
+    }
+    if {[lsearch -exact [concat $listed $added] $name] < 0} {
+      lappend added $name
     }
   }
-  error "eco: detailed route still failed after $attempt attempts on pins without access points"
+  if {[llength $added] == 0} {
+    error "eco: detailed route failed ($message)"
+  }
+  set channel [open $::access_list a]
+  puts $channel [join $added "\n"]
+  close $channel
+  error "eco: pins without access point on [join $added {, }], listed for the next attempt"
 }
