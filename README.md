@@ -38,8 +38,8 @@ along long nets, beside the macro that an upright net goes round, and on nets dr
 (run top-22: 80 slew pins after the step against 88 on the release run's repaired database). The top's scan chains are
 stitched by column, west and east of the partitions, instead of in rows across the whole die (run top-23: nets across
 the partition column 275 to 126, slew misses on extracted parasitics before the ECO 164 to 67, none on scan enable).
-Top-23's ECO route stopped on a pin without an access point (DRT-1231) on a net that the ECO had not changed, so the
-ECO now unroutes such a net and routes again. Holding met1 out of the partition channels at global route did not help
+Top-23's ECO route stopped on a pin without an access point (DRT-1231) on a net that the ECO had not changed. The ECO
+now lists the instance of such a pin and runs its session again, with that instance's signal nets routed anew. Holding met1 out of the partition channels at global route did not help
 (run top-21).
 
 | Item | State |
@@ -111,7 +111,7 @@ synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 | `make synth-jet_finder` ... `make finish-jet_finder` | partition stages, each from the saved database of the one before |
 | `make abstract-jet_finder` | partition LEF and Liberty, one corner per session |
 | `make place-jet_trigger` ... `make finish-jet_trigger` | top stages (need the partition's views); `finish` runs the top's ECO stage after routing first |
-| `make eco-jet_trigger` | the top's ECO on the routed database, each step a session of its own: the partitions' reset trunk, then slew, capacitance, setup (with 0.3 ns to spare) and hold repair on parasitics extracted with the kit's worst- and best-case rules and an incremental route; on a second extraction the drivers still over their limits sized up, pins whose diodes do not mend the antenna rule buffered and long nets split where a row allows; then antenna diodes, a buffer beside each pin that they leave over the rule, and the route of each change |
+| `make eco-jet_trigger` | the top's ECO on the routed database, each step a session of its own: the partitions' reset trunk, then slew, capacitance, setup (with 0.3 ns to spare) and hold repair on parasitics extracted with the kit's worst- and best-case rules and an incremental route; on a second extraction the drivers still over their limits sized up, pins whose diodes do not mend the antenna rule buffered and long nets split where a row allows; then antenna diodes, a buffer beside each pin that they leave over the rule, and the route of each change. A session whose route stops on a pin without an access point (DRT-1231) runs again, with the signal nets of that pin's instance routed anew |
 | `signoff run signoff/jet_finder.toml` | the whole sign-off of a level |
 | `make signoff` | both levels from an empty build folder to GDS, the signoff command at both levels, every project script and the hand-off views |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, Hand-off views) |
