@@ -1,5 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DATABASE).odb 5_1_grt.sdc
+
+# Each stage script of the flow sets the platform's cells to avoid, and a session of its own must do so too. In run
+# top-24 the repair sized an input buffer up to probec_p_8, a probe cell whose supply pins are on met5, and the power
+# grid check failed on it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 # port budgets against the built tree

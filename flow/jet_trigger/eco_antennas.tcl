@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DATABASE).odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_edit.tcl]
 
