@@ -58,13 +58,7 @@ if {$::env(ECO_STEP) eq "repair"} {
     if {![string match *VIOLATED* $line]} {
       continue
     }
-    set name [string map {[ \\[ ] \\]} [lindex $line 0]]
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1} {
-      set net [get_nets -of_objects $pin]
-    } else {
-      set net [get_nets -quiet $name]
-    }
+    set net [violator_net [lindex $line 0]]
     if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
       dict set nets [get_full_name $net] $net
     }

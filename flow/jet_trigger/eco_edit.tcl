@@ -30,6 +30,27 @@ proc centre_of_iterm {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# The net of a pin, port or net named in a timing report. get_nets finds no bus port's net by its name, so in run
+# top-24 the 16 scan_out and s_axi_rdata ports over the slew limit were skipped. A port's net is found through its
+# driver instead.
+proc violator_net {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $escaped]
+  if {[llength $pin] == 1} {
+    return [get_nets -of_objects $pin]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        return [get_nets -of_objects [get_pins $driver]]
+      }
+    }
+  }
+  return [get_nets -quiet $escaped]
+}
+
 # a buffer of its own master and name, driving a new net, placed at x y for legalization to finish
 proc add_buffer {master name input x y} {
   set block [ord::get_db_block]
