@@ -342,8 +342,9 @@ foreach side {west east} registers [list $west_registers $east_registers] {
   puts "clock tree: axi_clk tap $side with [llength $registers] registers"
 }
 
-# The gates in the input band hang on a hub for their row, which drives one leg from the middle of the band to the
-# row's middle. The tree builder drove nine mask word gates 1.1 mm apart from one buffer, at 0.82 ns of slew at ss. A
+# The gates in the input band hang on a buffer at their row's middle, behind a hub for the row at the band's middle that
+# drives the one leg between them. The tree builder drove nine mask word gates 1.1 mm apart from one buffer, at 0.82 ns
+# of slew at ss, and the hub alone drove the top row's gates at 0.76 ns through its leg (run top-24). A
 # gate east of the partitions, beside its registers in the merge band, gets a branch of two buffers across the
 # partition column.
 set axi_hubs [dict create]
@@ -357,7 +358,8 @@ foreach iterm $axi_gates {
       incr row
     }
     if {![dict exists $axi_hubs $row]} {
-      dict set axi_hubs $row [add_clock_buffer clock_axi_hub_row$row $axi_middle $input_x $middle_y]
+      set hub [add_clock_buffer clock_axi_hub_row$row $axi_middle $input_x $middle_y]
+      dict set axi_hubs $row [add_clock_buffer clock_axi_row$row $hub $input_x [lindex $row_centres $row]]
     }
     $iterm connect [dict get $axi_hubs $row]
   } else {
