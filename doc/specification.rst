@@ -303,8 +303,9 @@ tree builder, as a spine of ``clkbuf_16`` with taps, and the tree builder grows 
 
 ``axi_clk``
   The divider stands at the root beside the mux. Its output runs through a buffer beside it and two more up the input
-  band to its middle, where a hub for each row drives the row's mask word and threshold gates, and a branch of two
-  buffers crosses the partition column to the accept latency gate beside its registers. Every gate is the largest
+  band to its middle, where a hub for each row drives one leg to a buffer at the row's middle, which drives the row's
+  mask word and threshold gates, and a branch of two buffers crosses the partition column to the accept latency gate
+  beside its registers. Every gate is the largest
   gate cell (``sdlclkp_4``), and the tree builder grows a small tree below it, since a gate driving its 32 registers
   and their wire directly comes near the 0.6 ns slew limit at ss. The ungated ``axi_clk`` registers hang on two taps
   of their own, one in the input band and one east of the partitions, each on its own branch from the ``axi_clk``
