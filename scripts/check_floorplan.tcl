@@ -207,8 +207,8 @@ foreach inst [$block getInsts] {
 }
 
 # The next stage of a chain from a net: an unvisited scan data pin on it, or a scan output, looked for first on the
-# net itself and then through up to sixteen buffers or lockup latches, since repair puts repeaters on the long wires
-# from the scan pins.
+# net itself and then through up to 64 buffers or lockup latches, since repair puts repeaters on the long wires from
+# the scan pins. With chains stitched by column, chain 19 of run top-24 began 2 mm from its scan input, behind 17.
 proc next_stage {net visited depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -253,7 +253,7 @@ foreach bterm [$block getBTerms] {
   set length 0
   set ended 0
   while {$net ne "NULL"} {
-    set found [next_stage $net $visited 16]
+    set found [next_stage $net $visited 64]
     if {$found eq ""} {
       break
     }
