@@ -91,7 +91,28 @@ antenna nets              1 (a leaf clock net, ratio 453 against 400)           
 cell area                 456,007 um2                                           461,544 um2
 ========================  ====================================================  ============================
 
-The four-state simulation passed, and the scan shift passed through all 20 chains in 1,528 cycles.
+Project scripts
+---------------
+
+=========================  =============================================================================
+Script                     top-24
+=========================  =============================================================================
+four-state simulation      pass
+scan shift                 20 of 20 chains in 1,528 cycles
+flat timing                120 passed, 3 failed: setup -0.013 ns at ss in func and mbist, one endpoint
+                           (``lane_valid`` into ``u_input_stage.reference_sector``), and skew 0.730 ns at ss
+                           (latency RAM 0 ``clk0`` at 4.659 ns, ``u_finder3`` at 5.390 ns; limit 0.7);
+                           insertion 5.390 ns at ss, 2.002 ns at ff; hold met at ss and ff in every mode
+SRAM slack                 every pin group over 1.0 ns, the least 2.843 ns (readout RAM 0 ``din0``, estimate)
+partition budgets          18 of 18 rows hold
+IR split                   failed: the top's drop was not measured (its grid check failed)
+floorplan check            partition passes; the top failed ``scan_chains`` and ``scan_complete`` (3 of 4
+                           chains), because chains 17 to 19 begin 700 to 2,000 um north of their south edge
+                           scan inputs, behind 9, 14 and 17 repeaters, and the check followed at most 16.
+                           It now follows up to 64 (commit ae2aa0d), and then passes on this placement
+=========================  =============================================================================
+
+The release run met the flat skew with 1 ps to spare and its setup with 31 ps, so placement alone moved both over.
 
 What is left over the slew limit
 --------------------------------

@@ -27,20 +27,25 @@ Every script of the project passes on the release run: flat timing across both l
 partition budget rows, the scan shift through all 20 chains, the four-state reset simulation, the IR split and the
 floorplan check on the placed databases.
 
-After commit 66c4152 the top's ECO gained a second pass in its antenna step, which buffers the pins that their diodes
-leave over the rule. On run top-17's database it left 4 antenna nets where the single pass left 39; no full run has
-been made with it, so the release figures do not include it. From commit c8da484 on, `make signoff` runs the
-floorplan check on the placed databases, since on the routed partition its utilization window for the placed design
-failed (56.9% against 48 to 56%).
+The latest full run, top-24 (finder-7 for the partition), was made by `make signoff` from an empty build folder with
+the files of commit 34be1c9 and, for the top's ECO, of commit 41fc1e9. It carries every change to the slew and antenna
+work since the release: the ECO's second antenna pass and its repeaters on long nets, ports and partition pins, the
+top's scan chains stitched by column west and east of the partitions (run top-23: nets across the partition column 275
+to 126, slew misses before the ECO 164 to 67), and a second attempt of an ECO session whose route stops on a pin
+without an access point (DRT-1231), with that pin's instance's nets routed anew. The partition signed off again
+(`SIGNOFF PASS jet_finder: 28 passed`). The top came to 50 slew pins at ss (88 in the release), 1 capacitance pin and
+1 antenna net (33), with setup +0.081 ns and hold +0.043 ns in sign-off, but `SIGNOFF FAIL`: the ECO's repair had
+sized one input buffer to a probe cell with met5 supply pins, which cut the grid, stopped the flow's drop analysis
+and left no GDS for DRC and LVS. Flat timing missed the skew limit by 30 ps (0.730 ns) and setup by 13 ps, and the
+floorplan check lost three top chains behind long repeater chains. Each miss is in `signoff/pending` and in the run's
+record.
 
-Later commits, none yet in a full run, go after the slew misses by cause. The ECO's sizing step puts a repeater halfway
-along long nets, beside the macro that an upright net goes round, and on nets driven to a port or from a partition
-(run top-22: 80 slew pins after the step against 88 on the release run's repaired database). The top's scan chains are
-stitched by column, west and east of the partitions, instead of in rows across the whole die (run top-23: nets across
-the partition column 275 to 126, slew misses on extracted parasitics before the ECO 164 to 67, none on scan enable).
-Top-23's ECO route stopped on a pin without an access point (DRT-1231) on a net that the ECO had not changed. The ECO
-now lists the instance of such a pin and runs its session again, with that instance's signal nets routed anew. Holding met1 out of the partition channels at global route did not help
-(run top-21).
+The commits after top-24 fix what it found, and no full run has used them yet: the ECO's sessions set the platform's
+cells to avoid (b28ff7e); the sizing step finds a port's net through its driver, so the 22 port pins over the slew
+limit are no longer skipped (967c17a, run top-26); the `axi_clk` gates of each input band row hang on a buffer at the
+row's middle (3c32a1f, run top-25: 24 slew pins after the ECO against 50, no antenna net in the flow's check); and the
+floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). Holding met1 out of the partition channels
+at global route did not help (run top-21).
 
 | Item | State |
 |---|---|
@@ -51,8 +56,8 @@ now lists the instance of such a pin and runs its session again, with that insta
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own (specification, Clock tree); the release run's tree equals top-14's byte for byte. Sign-off `clocks` passes; flat insertion 5.535 ns and skew 0.699 ns at ss |
 | top routing and ECO | detailed route clean; the ECO stage (`flow/jet_trigger/eco*.tcl`) repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers pins whose diodes do not mend the antenna rule, adds diodes and routes each step in a session of its own |
-| top sign-off | `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open |
-| flat timing, SRAM slack, partition budgets, IR split | pass on the release run: flat setup +0.031 ns, hold met at ss and ff in every mode; every SRAM pin group over 1.0 ns (least 2.076 ns, estimates); 18 of 18 budget rows; IR together 0.29% |
+| top sign-off | release: `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open. Run top-24: `SIGNOFF FAIL`, grid cut by a probe cell that the ECO chose (fixed in b28ff7e), so IR, DRC and LVS did not run; antenna 1 net, electrical 50 slew pins |
+| flat timing, SRAM slack, partition budgets, IR split | run top-24: skew 0.730 ns and setup -0.013 ns at ss fail, SRAM slack and 18 budget rows pass, IR split not measured; pass on the release run: flat setup +0.031 ns, hold met at ss and ff in every mode; every SRAM pin group over 1.0 ns (least 2.076 ns, estimates); 18 of 18 budget rows; IR together 0.29% |
 | scan shift, four-state simulation, floorplan check | pass on the release run: 20 chains in 1,528 cycles; no control output unknown after reset; floorplan, pins, layers and chains as specified |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views) |
 | open items | listed in `signoff/pending` with their figures |
@@ -86,10 +91,10 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes) | top-20 |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-6, top-20 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists in 1,528 cycles; top chains up to 1,328 flops (*Jet-core cluster trigger: scan and BIST*) | top-20 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7 | top-20 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7; 0.730 ns at ss in top-24 (open, `signoff/pending`) | top-20, top-24 |
 | SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0`; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes) | top-20 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss (open, `signoff/pending`) | top-20 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 50 pins in run top-24 (open, `signoff/pending`) | top-20, top-24 |
 
 ## Tools
 
