@@ -40,12 +40,12 @@ and left no GDS for DRC and LVS. Flat timing missed the skew limit by 30 ps (0.7
 floorplan check lost three top chains behind long repeater chains. Each miss is in `signoff/pending` and in the run's
 record.
 
-The commits after top-24 fix what it found, and no full run has used them yet: the ECO's sessions set the platform's
+The commits after top-24 answer most of what it found, and no full run has used them yet: the ECO's sessions set the platform's
 cells to avoid (b28ff7e); the sizing step finds a port's net through its driver, so the 22 port pins over the slew
 limit are no longer skipped (967c17a, run top-26); the `axi_clk` gates of each input band row hang on a buffer at the
 row's middle (3c32a1f, run top-25: 24 slew pins after the ECO against 50, no antenna net in the flow's check); and the
-floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). Holding met1 out of the partition channels
-at global route did not help (run top-21).
+floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). The flat skew and setup misses have no fix
+yet. Holding met1 out of the partition channels at global route did not help (run top-21).
 
 | Item | State |
 |---|---|
