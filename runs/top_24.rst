@@ -124,3 +124,9 @@ Commit 967c17a finds a port's net through its driver (run top-26). Ten more are 
 gates, the diodes on their net and the hub that drives them from the middle of the die through a leg of about 1.1 mm
 (0.70 to 0.76 ns, run top-25). The other 18 are partition ``cand_valid`` pins and their repeaters and diodes, SRAM data
 inputs, a leaf of the input band's top row and a few logic pins, up to 0.70 ns.
+
+The cell density of the final database (``make image LEVEL=jet_trigger REPORT_STAGE=6_final`` in the run's work
+folder, scaled to half size with ImageMagick) shows the input band, the merge band east of the partitions and the
+SRAM channels, with the densest cells in the input band's middle rows:
+
+.. image:: pictures/jet_trigger_top24_density.png
