@@ -63,10 +63,19 @@ set_input_delay {*}$outside -min 0.0 $static_inputs
 set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
+# OpenSTA leaves the clear-to-output arcs out unless told, so the reset's assertion through the valid pipeline would
+# go untimed.
+set ::sta_preset_clear_arcs_enabled 1
+
 # candidates, to the top's list capture registers
 set candidate_outputs [get_ports {cand_sum[*] cand_position[*] cand_valid}]
 set_output_delay {*}$outside -max 8.0 $candidate_outputs
 set_output_delay {*}$outside -min 0.0 $candidate_outputs
+
+# The reset reaches cand_valid only through the clear of the last valid stage. The top captures it in its list valid
+# register, which the same reset clears, and the whole path is timed there across both levels. Against the two port
+# budgets (16 ns) it cannot be met.
+set_false_path -from [get_ports rst_n] -to [get_ports cand_valid]
 
 # scan
 if {$mode eq "shift"} {
