@@ -156,9 +156,11 @@ ports at the same address, and both are compared. The readout macros are deselec
 address is above 255.
 
 Start
-  A write of 1 to ``MBIST_CONTROL`` bit 0, or a rising edge at ``mbist_start`` after its two-stage synchronizer. A start
-  while a test runs, or while the core is in reset, is ignored, and so is a pin that is already high when the core reset
-  ends. The start cycle is the edge of the AXI write's handshake, or the second edge that samples the pin high.
+  A write of 1 to ``MBIST_CONTROL`` bit 0, or a rising edge at ``mbist_start`` after its two-stage synchronizer.
+  ``mbist_start`` must stay high for at least two ``clk`` cycles, and low for at least two before it rises again. A start
+  while a test runs, or while the core is in reset, is ignored. With ``rst_n`` rising between edges E-1 and E, a pin
+  that is high at edge E+2 is ignored, and one first sampled high at edge E+3 or later starts a test. The start cycle is
+  the edge of the AXI write's handshake, or the second edge that samples the pin high.
 
 Hand-over
   From the start cycle, accepts are dropped and counted. Accepts still queued are discarded, and the FIFO writer stops at
@@ -198,10 +200,9 @@ The slave runs on ``axi_clk``. An outside master is clocked on the ``clk`` edges
 * A read of an unmapped address returns zero with ``SLVERR``. A write to an unmapped or read-only address is ignored and
   answered with ``SLVERR``.
 * Every ready and valid output is low while the AXI reset is asserted.
-* Readies stay low for the addresses of ``clk``-domain registers while the core reset is asserted, so no access to them is
-  lost. They rise again from the second ``axi_clk`` edge after the core reset ends. Accesses to other addresses go on.
-* An access to a ``clk``-domain register whose ready is already high when the core reset takes effect ends with
-  ``SLVERR`` and has no effect (a read returns zero). This window is one ``axi_clk`` cycle long.
+* Readies for the addresses of ``clk``-domain registers rise only at ``axi_clk`` edges up to edge E+1 of a falling
+  ``rst_n``, so every access to them completes by edge E+3, before the core enters reset. They stay low until the core
+  reset ends and rise again from the second ``axi_clk`` edge after it. Accesses to other addresses go on.
 * The two low address bits and the protection bits are ignored.
 
 Registers
@@ -235,12 +236,20 @@ Unused bits read zero. The ``axi`` registers are reset by ``axi_rst_n``; the ``c
 Resets
 ------
 
-Both resets are synchronized to ``clk`` by two flip-flops for assertion and release. If ``rst_n`` rises between edges
-E-1 and E, the core leaves reset after edge E+1. Lanes and accepts sampled at edge E+2 or later are processed, and those
-sampled earlier are ignored. If ``rst_n`` falls between edges E-1 and E, the core enters reset after edge E+1. Lanes and
-accepts sampled from edge E+1 on are ignored until the release, and every grid still in the pipeline is cleared, so the
-lists launched after edge E+1 are empty and invalid. ``axi_rst_n`` acts in the same way and then passes one ``axi_clk``
-register, so the AXI slave answers from the second ``axi_clk`` edge after the synchronized release.
+Both resets are synchronized to ``clk`` by two flip-flops for assertion and release. Below, E is the first edge that
+samples a reset pin at its new level.
+
+The core reset passes two more flip-flops. If ``rst_n`` falls between edges E-1 and E, the core enters reset after edge
+E+3. Lanes and accepts sampled from edge E+3 on are ignored until the release, and every grid still in the pipeline is
+cleared, so the list launched at edge E+3 is invalid and the lists launched after it are also empty. The sector and
+crossing of these lists are free. If ``rst_n`` rises between edges E-1 and E, the core leaves reset after edge E+3. Lanes
+and accepts sampled at edge E+4 or later are processed, and those sampled earlier are ignored. The AXI slave sees the
+core reset from edge E+1, two edges before the core, so that no access to a ``clk`` register completes while the core is
+in reset (section AXI4-Lite).
+
+The AXI reset passes one ``axi_clk`` register. If ``axi_rst_n`` falls between edges E-1 and E, the AXI slave and the
+configuration registers are reset after the first ``axi_clk`` edge that follows edge E+1, which is edge E+2 or E+3. A
+release takes effect at the same place, and the slave answers from the next ``axi_clk`` edge.
 
 Each reset must last at least 8 ``clk`` cycles. The two may be asserted separately or together.
 
@@ -276,6 +285,8 @@ MBIST start during a test                                   ignored
 access in the first cycle after ``axi_rst_n`` ends          served normally
 access to a ``clk`` register in the first cycle after       served normally
 ``rst_n`` ends
+access to a ``clk`` register as ``rst_n`` falls              completed by edge E+3 and served normally, or held until the
+                                                            core reset ends
 lanes and accept in the first cycle after ``rst_n`` ends    processed
 ==========================================================  ==============================================================
 

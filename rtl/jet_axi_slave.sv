@@ -1,7 +1,7 @@
 module jet_axi_slave (
   input  logic clk,
   input  logic reset_n,
-  input  logic core_reset_n,
+  input  logic core_open,
   input  logic [11:0] s_axi_awaddr,
   input  logic [2:0] s_axi_awprot,
   input  logic s_axi_awvalid,
@@ -40,16 +40,13 @@ module jet_axi_slave (
   logic read_writable;
   logic read_core;
   logic core_running;
+  logic core_served;
   logic write_ready;
   logic write_ok;
-  logic write_core_held;
   logic write_fire;
-  logic write_accepted;
   logic read_ready;
   logic read_ok;
-  logic read_core_held;
   logic read_fire;
-  logic read_accepted;
 
   assign unused_inputs = {s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_awprot, s_axi_arprot, read_writable};
 
@@ -76,14 +73,13 @@ module jet_axi_slave (
   assign {read_exists, read_writable, read_core} = decode(s_axi_araddr[11:2]);
 
   // core reset seen from axi_clk
-  // It clears together with the core reset and sets at the first axi_clk edge after the release.
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      core_running <= 1'b0;
-    end else begin
-      core_running <= 1'b1;
-    end
+  // core_open falls two clk edges before the core enters reset, so a ready raised from it completes its handshake
+  // while the core still runs. After the release the readies wait for one axi_clk edge more.
+  always_ff @(posedge clk) begin
+    core_running <= core_open;
   end
+
+  assign core_served = core_running & core_open;
 
   // write channel
   // AWREADY and WREADY rise one cycle after both valids are seen, so every output comes from a flop.
@@ -91,7 +87,6 @@ module jet_axi_slave (
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign write_fire = write_ready & s_axi_awvalid & s_axi_wvalid;
-  assign write_accepted = write_ok & (!write_core_held | core_running);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -99,10 +94,10 @@ module jet_axi_slave (
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
-      write_ready <= !write_ready & !s_axi_bvalid & s_axi_awvalid & s_axi_wvalid & (!write_core | core_running);
+      write_ready <= !write_ready & !s_axi_bvalid & s_axi_awvalid & s_axi_wvalid & (!write_core | core_served);
       if (write_fire) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= write_accepted ? OKAY : SLVERR;
+        s_axi_bresp <= write_ok ? OKAY : SLVERR;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
@@ -113,18 +108,16 @@ module jet_axi_slave (
     if (!write_ready) begin
       write_index <= s_axi_awaddr[11:2];
       write_ok <= write_exists & write_writable;
-      write_core_held <= write_core;
     end
   end
 
-  assign write_strobe = write_fire & write_accepted;
+  assign write_strobe = write_fire & write_ok;
   assign write_data = s_axi_wdata;
   assign write_byte_enable = s_axi_wstrb;
 
   // read channel
   assign s_axi_arready = read_ready;
   assign read_fire = read_ready & s_axi_arvalid;
-  assign read_accepted = read_ok & (!read_core_held | core_running);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -133,11 +126,11 @@ module jet_axi_slave (
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;
     end else begin
-      read_ready <= !read_ready & !s_axi_rvalid & s_axi_arvalid & (!read_core | core_running);
+      read_ready <= !read_ready & !s_axi_rvalid & s_axi_arvalid & (!read_core | core_served);
       if (read_fire) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp <= read_accepted ? OKAY : SLVERR;
-        s_axi_rdata <= read_accepted ? read_data : '0;
+        s_axi_rresp <= read_ok ? OKAY : SLVERR;
+        s_axi_rdata <= read_ok ? read_data : '0;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
@@ -148,7 +141,6 @@ module jet_axi_slave (
     if (!read_ready) begin
       read_index <= s_axi_araddr[11:2];
       read_ok <= read_exists;
-      read_core_held <= read_core;
     end
   end
 

@@ -2,6 +2,7 @@ module jet_control (
   input  logic clk,
   input  logic axi_clk,
   input  logic core_reset_n,
+  input  logic core_open,
   input  logic axi_reset_n,
   input  logic test_mode,
   input  logic [11:0] s_axi_awaddr,
@@ -103,7 +104,7 @@ module jet_control (
   jet_axi_slave u_axi_slave (
     .clk(axi_clk),
     .reset_n(axi_reset_n),
-    .core_reset_n(core_reset_n),
+    .core_open(core_open),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awprot(s_axi_awprot),
     .s_axi_awvalid(s_axi_awvalid),

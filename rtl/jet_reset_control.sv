@@ -5,11 +5,13 @@ module jet_reset_control (
   input  logic rst_n,
   input  logic axi_rst_n,
   output logic rst_sync_n,
+  output logic core_open,
   output logic axi_rst_sync_n,
   output logic axi_reset_n
 );
 
   logic core_synchronized_n;
+  logic [1:0] core_delay_n;
   logic axi_synchronized_n;
   logic axi_retimed_n;
 
@@ -23,7 +25,16 @@ module jet_reset_control (
     .data_out(core_synchronized_n)
   );
 
-  assign rst_sync_n = test_mode ? rst_n : core_synchronized_n;
+  // The core enters reset two edges after the synchronizer output falls. In that time the AXI slave lowers its
+  // readies for clk registers, so that no access completes into a core that is in reset.
+  always_ff @(posedge clk) begin
+    core_delay_n <= {core_delay_n[0], core_synchronized_n};
+  end
+
+  assign rst_sync_n = test_mode ? rst_n : core_delay_n[1];
+
+  // low from the synchronizer's assertion to the core's release
+  assign core_open = test_mode ? rst_n : core_synchronized_n & core_delay_n[0] & core_delay_n[1];
 
   // axi reset on clk
   jet_synchronizer #(
@@ -37,14 +48,10 @@ module jet_reset_control (
 
   assign axi_rst_sync_n = test_mode ? axi_rst_n : axi_synchronized_n;
 
-  // The axi_clk register is cleared asynchronously by the synchronized reset. With both
-  // resets asserted the phase register stops axi_clk, and a sampled assertion would be lost.
-  always_ff @(posedge axi_clk or negedge axi_rst_sync_n) begin
-    if (!axi_rst_sync_n) begin
-      axi_retimed_n <= 1'b0;
-    end else begin
-      axi_retimed_n <= 1'b1;
-    end
+  // The AXI domain takes the reset at an axi_clk edge, so that its outputs change a whole axi_clk cycle before the
+  // master samples them.
+  always_ff @(posedge axi_clk) begin
+    axi_retimed_n <= axi_rst_sync_n;
   end
 
   assign axi_reset_n = test_mode ? axi_rst_n : axi_retimed_n;

@@ -64,6 +64,7 @@ module jet_trigger
   logic rst_sync_n;
   logic axi_rst_sync_n;
   logic axi_reset_n;
+  logic core_open;
   logic [2*PHI_COLUMNS*ETA_TOWERS-1:0] tower_mask;
   logic [PARTITIONS*SUM_BITS-1:0] seed_threshold;
   logic [PARTITIONS*GRID_COLUMNS*COLUMN_BITS-1:0] partition_tower;
@@ -101,6 +102,7 @@ module jet_trigger
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
     .rst_sync_n(rst_sync_n),
+    .core_open(core_open),
     .axi_rst_sync_n(axi_rst_sync_n),
     .axi_reset_n(axi_reset_n)
   );
@@ -213,6 +215,7 @@ module jet_trigger
     .clk(clk_core),
     .axi_clk(axi_clk),
     .core_reset_n(rst_sync_n),
+    .core_open(core_open),
     .axi_reset_n(axi_reset_n),
     .test_mode(test_mode),
     .s_axi_awaddr(s_axi_awaddr),
