@@ -20,6 +20,10 @@ if {$functional} {
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# OpenSTA leaves the clear-to-output arcs out unless told. Both synchronized resets reach registers and ports of the
+# other domain through such arcs, so the assertion is timed like any other path.
+set ::sta_preset_clear_arcs_enabled 1
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -48,10 +52,8 @@ if {$mode eq "func"} {
   # functional macro margin, which the specification sets for the function only.
   set_case_analysis 0 $collar_select
 }
-if {$mode eq "mbist"} {
-  # the collars pass the MBIST controller's ports to the macros
-  set_case_analysis 1 $collar_select
-}
+# In mbist the select is left free. It switches at speed at both ends of a test, and the clk edge after each switch
+# writes the macros through the side that it has just chosen, so its own paths into the collars are timed here.
 if {$functional} {
   # A lockup latch drives only the scan data pin of the first flop after a change of clock, which a scan enable of 0
   # deselects, and the flop's Liberty checks setup on that pin whatever its scan enable. Its setup is therefore timed

@@ -146,13 +146,22 @@ Reset          Domain       Clears
 ``axi_rst_n``  ``axi_clk``  the AXI4-Lite slave and the configuration registers, to their defaults
 =============  ===========  =====================================================================================
 
-Both resets are synchronized to ``clk`` for assertion and for release by two flip-flops. The AXI reset then passes one
-``axi_clk`` register. Synchronizing the assertion too keeps each reset from changing, at an arbitrary moment, registers
-that the other domain samples (the accept latency, masks and thresholds read by the core, and the AXI readies that depend
-on the core reset). All paths from the synchronizer outputs are timed as ordinary synchronous paths, recovery and removal
-included. In test mode both synchronizers are bypassed and the resets follow their pins.
+Both resets are synchronized to ``clk`` for assertion and for release by two flip-flops. Synchronizing the assertion too
+keeps each reset from changing, at an arbitrary moment, registers that the other domain samples (the accept latency,
+masks and thresholds read by the core, and the AXI readies that depend on the core reset). The core reset then passes
+two more flip-flops. The AXI slave takes the synchronizer output itself, so it stops raising readies for ``clk``
+registers two edges before the core enters reset, and every access whose ready has risen completes while the core
+still runs. The AXI reset passes one ``axi_clk`` register without a clear, so the slave and the configuration
+registers change at an ``axi_clk`` edge. The interface specification gives the edges.
 
-Each reset pulse must last at least 8 ``clk`` cycles. That covers the two synchronizer stages, the ``axi_clk`` register at
+All paths from the synchronizer outputs are timed as ordinary synchronous paths: into data pins, into clear pins
+(recovery and removal), and on through the clear-to-output arcs of the registers that they reset to every register and
+port that samples those. OpenSTA leaves these arcs out by default, so both levels' constraints enable them. The flat
+timing reports them apart, at ss and ff. At the partition the path from ``rst_n`` through the last valid stage to
+``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
+synchronizers are bypassed and the resets follow their pins.
+
+Each reset pulse must last at least 8 ``clk`` cycles. That covers the synchronizer stages, the ``axi_clk`` register at
 half rate and one cycle of margin for every pipeline valid and handshake that the reset clears. The two resets may overlap
 in any way.
 
@@ -171,8 +180,10 @@ mbist  0              0            as func, with the MBIST controller driving th
 shift  1              1            ``scan_clk`` on every register, synchronizers bypassed
 =====  =============  ===========  ==========================================================
 
-The mbist mode is timed as the functional mode with the controller's paths into the collars, which the functional mode
-also holds, so its constraints are the functional ones. The shift mode times the scan chains at 20 MHz.
+The mbist mode is timed as the functional mode with the collar select left free, so the controller's paths into the
+collars, the function's and the select's own paths through the collar muxes into the macros are all timed. The select
+switches at speed at both ends of a test, and the next edge writes the macros through the side just chosen, so the
+flat timing holds its paths to the macro margin of 1.0 ns at ss, like the function's. The shift mode times the scan chains at 20 MHz.
 
 A lockup latch drives only the scan data input of the first flop after a change of clock domain, which a low
 ``scan_en`` deselects. The scan flops' Liberty checks setup at that input whatever the scan enable, so in func and

@@ -110,16 +110,34 @@ report["figures"]["ir_drop_pct"] = max(1.5, report["figures"]["ir_drop_pct"])
 json.dump(report, open(sys.argv[2], "w"))
 EOF
 
-# the clean inputs and the three damaged ones, func at the slow corner, three at a time
+# constraints without the clear arcs, and with the collar select held at 1 in mbist
+sed 's/^set ::sta_preset_clear_arcs_enabled 1$/set ::sta_preset_clear_arcs_enabled 0/' constraints/jet_trigger.sdc \
+  > $out/without_clear_arcs.sdc
+sed 's/^if {$mode eq "func"} {$/if {$mode eq "mbist"} { set_case_analysis 1 $collar_select }\n&/' \
+  constraints/jet_trigger.sdc > $out/select_held.sdc
+for sdc in without_clear_arcs select_held; do
+  if cmp -s constraints/jet_trigger.sdc $out/$sdc.sdc; then
+    echo "FAIL: $sdc.sdc equals the constraints"
+    exit 1
+  fi
+done
+
+# the clean inputs and the five damaged ones at the slow corner, three at a time
 run() {
-  scripts/flat_timing.sh --top $2 --partition $3 --out $out/$1 --modes func --corners $corner "${development[@]}" \
-    > $out/$1.log 2>&1
+  local name=$1 top_dir=$2 partition_dir=$3 modes=$4
+  shift 4
+  scripts/flat_timing.sh --top $top_dir --partition $partition_dir --out $out/$name --modes "$modes" --corners $corner \
+    "${development[@]}" "$@" > $out/$name.log 2>&1
 }
-run clean $top $partition &
-run resistance $top $out/resistance/partition &
-run clock $out/clock/top $partition &
+run clean $top $partition "func mbist" &
+run resistance $top $out/resistance/partition func &
+run clock $out/clock/top $partition func &
 wait -n
-run sram $out/sram/top $partition &
+run sram $out/sram/top $partition func &
+wait -n
+run clear_arcs $top $partition func --sdc $out/without_clear_arcs.sdc &
+wait -n
+run select $top $partition mbist --sdc $out/select_held.sdc &
 wait
 python3 scripts/ir_split.py --top $top_report --partition $partition_report > $out/ir_clean.log 2>&1
 python3 scripts/ir_split.py --top $top_report --partition $out/partition_report.json > $out/ir_damaged.log 2>&1
@@ -156,5 +174,8 @@ judge() {
 judge "the partition SPEF with scaled resistances" "setup/func/$corner" lower $out/clean.log $out/resistance.log
 judge "the delay chain on u_finder3's clock pin" "skew/$corner" higher $out/clean.log $out/clock.log
 judge "the delay chain on a macro's select" "sram/u_control.u_latency_ram2.u_macro/csb0" lower $out/clean.log $out/sram.log
+judge "the constraints without clear arcs" "reset_clear/setup/func/$corner" lower $out/clean.log $out/clear_arcs.log
+judge "the collar select held at 1" "collar_select/setup/u_control.u_latency_ram0.u_macro/$corner" lower $out/clean.log \
+  $out/select.log
 judge "the partition report with a 1.5% drop" "ir/partition/VDD" higher $out/ir_clean.log $out/ir_damaged.log
 exit $status

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: $0 [--top DIR] [--partition DIR] [--out DIR] [--modes LIST] [--corners LIST] [--time-limit SECONDS]
-  [--jobs N] [--without-top-spef]
+  [--jobs N] [--without-top-spef] [--sdc FILE]
   DIR holds a level's sign-off outputs: layout/final.v and parasitics/CORNER.spef"
 
 top=build/signoff/jet_trigger
@@ -14,6 +14,7 @@ all_corners="ss_100C_1v60 ff_n40C_1v95"
 modes=$all_modes
 corners=$all_corners
 top_spef=yes
+sdc=constraints/jet_trigger.sdc
 time_limit=3600
 jobs=3
 while [ $# -gt 0 ]; do
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --time-limit) time_limit=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --without-top-spef) top_spef=no; shift ;;
+    --sdc) sdc=$2; shift 2 ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -45,7 +47,7 @@ missing=()
 for tool in sta timeout; do
   command -v $tool > /dev/null || missing+=("tool $tool")
 done
-inputs=("$top/layout/final.v" "$partition/layout/final.v" constraints/jet_trigger.sdc /opt/signoff/sdc.tcl)
+inputs=("$top/layout/final.v" "$partition/layout/final.v" "$sdc" /opt/signoff/sdc.tcl)
 for mode in $modes; do
   if [[ " $all_modes " != *" $mode "* ]]; then
     echo "unknown mode $mode"
@@ -87,7 +89,7 @@ session() {
   SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_ROLE=${role[$corner]} FLAT_OUT=$dir FLAT_LIBERTY="$(libraries $corner)" \
     FLAT_TOP_NETLIST=$top/layout/final.v FLAT_PARTITION_NETLIST=$partition/layout/final.v \
     FLAT_TOP_SPEF=$top_parasitics FLAT_PARTITION_SPEF=$partition/parasitics/$corner.spef \
-    FLAT_SDC=constraints/jet_trigger.sdc FLAT_SRAM_TABLE=$out/sram_slack.txt \
+    FLAT_SDC=$sdc FLAT_SRAM_TABLE=$out/sram_slack.txt \
     timeout $time_limit sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$dir/sta.log" 2>&1
   echo $? > "$dir/status"
   echo $((SECONDS - start)) > "$dir/seconds"
@@ -147,6 +149,10 @@ echo
 status=0
 if [ $top_spef = no ]; then
   echo "The top had no SPEF, so this development run does not count."
+  status=1
+fi
+if [ "$sdc" != constraints/jet_trigger.sdc ]; then
+  echo "The constraints were $sdc, so this run does not count as the check."
   status=1
 fi
 if [ "$modes" != "$all_modes" ] || [ "$corners" != "$all_corners" ]; then

@@ -139,6 +139,81 @@ foreach check $checks {
     -digits 3 > $out/$check.rpt
 }
 
+# Paths from the reset synchronizers through the clear pins of the registers that they reset, to the registers and
+# ports that sample those registers. They exist only with the clear arcs enabled. Recovery and removal end at the clear
+# pins themselves and are judged with the rest above.
+if {$mode in {func mbist}} {
+  set clear_pins [concat [get_pins -hierarchical -quiet -filter "lib_pin_name == RESET_B"] \
+    [get_pins -hierarchical -quiet -filter "lib_pin_name == SET_B"]]
+  set sources {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_reset_control.* [get_full_name $cell]]} {
+      lappend sources $cell
+    }
+  }
+  foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    set worst ""
+    set worst_path ""
+    set endpoints 0
+    set paths [find_timing_paths -from $sources -through $clear_pins -path_delay $side -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint lib_pin_name] in {RESET_B SET_B}} {
+        continue
+      }
+      incr endpoints
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_path "[get_full_name [get_property $path startpoint]] to [get_full_name $endpoint]"
+      }
+    }
+    if {$worst eq ""} {
+      verdict reset_clear/$check/$mode/$corner 0 "no path from a reset synchronizer through a clear pin is timed"
+    } else {
+      verdict reset_clear/$check/$mode/$corner [expr {$worst >= 0.0}] \
+        "$endpoints endpoints, worst slack [ns $worst] ns from $worst_path"
+    }
+  }
+}
+
+# The collar select switches at speed at both ends of a test. Its paths through the collar muxes into the macros are
+# held to the macro margin of 1.0 ns at the slow corner.
+if {$mode eq "mbist"} {
+  set select [get_cells -quiet {u_control.u_mbist.select$*}]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    set macro_name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    foreach check $checks {
+      set side [dict get {setup max hold min} $check]
+      set limit [dict get {setup 1.0 hold 0.0} $check]
+      set worst ""
+      set worst_pin ""
+      set endpoints 0
+      if {[llength $select] > 0} {
+        set paths [find_timing_paths -from $select -to $inputs -path_delay $side -group_path_count 1000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path $paths {
+          incr endpoints
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_property [get_property $path endpoint] lib_pin_name]
+          }
+        }
+      }
+      if {$worst eq ""} {
+        verdict collar_select/$check/$macro_name/$corner 0 "no path from the collar select into the macro is timed"
+      } else {
+        verdict collar_select/$check/$macro_name/$corner [expr {$worst >= $limit}] \
+          "$endpoints pins, worst slack [ns $worst] ns (estimate) at $worst_pin, limit $limit"
+      }
+    }
+  }
+}
+
 # unconstrained endpoints inside the partitions
 set report [captured {check_setup -verbose -unconstrained_endpoints}]
 set inside {}
