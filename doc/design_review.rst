@@ -32,8 +32,9 @@ First review
                                                                            maximum by rule, and every other plateau has one.
 10  medium    An MBIST start in mid-readout dropped ``ro_valid`` before    The crossing in progress is kept and completed, the rest is    bench ``readout``
               its handshake and lost FIFO entries uncounted.               discarded and counted.
-11  medium    The AXI slave accepted accesses to ``clk`` registers under   Readies stay low for those addresses while the core reset      bench ``axi``
-              ``rst_n``, so an MBIST start was lost.                       is asserted.
+11  medium    The AXI slave accepted accesses to ``clk`` registers under   Readies for those addresses rise only while the core reset's   bench ``axi`` and ``resets``
+              ``rst_n``, so an MBIST start was lost.                       synchronizer output is high, two edges before the core enters
+                                                                           reset, and stay low until the core leaves it.
 12  medium    One address counter aliased the 256-word macros and failed   Each collar masks its compare and deselects its macro above    bench ``mbist`` and ``mbist_fault``
               good macros.                                                 its range.
 13  medium    The macros' clock, select and address pins on the west and   Pin edges listed per macro, the west channel and east strip    top global route without overflow
@@ -50,9 +51,9 @@ Second review
 1  high      A single hit at phi 15, eta 5 gave maxima at (14, 4) and     Fixed offsets in every column with phi modulo 16: strict       bench ``datapath`` (seam case); model
              (0, 4), because position order treated the seam as a         against phi-1 and eta-1, loose against phi+1 and eta+1.        self-test
              lower boundary. A duplicate can push a real jet out.
-2  high      An asynchronous reset assertion changed the accept latency,  Both resets are synchronized to ``clk`` for assertion as       bench ``resets``; timing of the
-             masks and AXI readies while the other domain sampled them.   well as release, and the paths from the synchronizers are      synchronizer outputs
-                                                                          timed.
+2  high      An asynchronous reset assertion changed the accept latency,  Both resets are synchronized to ``clk`` for assertion as       bench ``resets``; flat timing of the
+             masks and AXI readies while the other domain sampled them.   well as release, and the paths from the synchronizers are      synchronizer outputs through clear
+                                                                          timed, through the clear arcs too.                             pins (``reset_clear``)
 3  high      With ``ro_ready`` low, MBIST waited for the output queue to  The queue keeps only the crossing in progress, the macros are  bench ``readout``
              drain and could run past 6,000 cycles or never end.          handed over within 8 cycles, and the queue drains during the
                                                                           test.

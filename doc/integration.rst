@@ -63,7 +63,8 @@ Test
 
 Twenty scan chains run from ``scan_in`` to ``scan_out`` on the south edge at 20 MHz with ``test_mode`` and ``scan_en``
 high. MBIST is started over AXI4-Lite or by a rising edge at ``mbist_start``, and reports on ``mbist_done`` and
-``mbist_fail`` as the interface specification says.
+``mbist_fail`` as the interface specification says. ``mbist_start`` must stay high for at least two ``clk`` cycles, and low
+for at least two before it rises again.
 The chains, pin values by mode, shift procedure and MBIST registers are in Jet-core cluster trigger: scan and BIST.
 
 Hand-off views

@@ -65,12 +65,14 @@ Candidate output
 The list of the grid sampled at edge 0 is driven on the ``cand_`` ports from edge 17 until edge 18. The ports change on
 every edge, carrying one list per cycle, and are never stalled.
 
-* The candidates are the best eight of the whole grid by sort key {sum, inverted position}, in descending order, so a tie
-  on sum goes to the lower position. Fewer than eight candidates leave the last entries all zeros.
+* The candidates are the best eight of the grid's candidates by sort key {sum, inverted position}, in descending order,
+  so a tie on sum goes to the lower position. Fewer than eight candidates leave the last entries all zeros.
 * ``cand_valid``, ``cand_sector`` and ``cand_crossing`` are the grid's valid, sector and crossing. An invalid grid gives an
   invalid list of empty candidates.
 * The candidate rule (window sums, fixed-offset local maxima with phi modulo 16, the seed threshold of the partition that
-  holds the position, one candidate per 2x2 block) is given in the specification, section Function. Positions in columns
+  holds the position, one candidate per 2x2 block and, below ``CANDIDATES`` = 16, the better of blocks 2j and 2j+1, so
+  that with the delivered 8 a grid can lose a maximum that is among its best eight) is given in the specification,
+  section Function. Positions in columns
   4k to 4k+3 use the threshold of partition k.
 
 A configuration write reaches the candidate path within a few cycles of its handshake edge H. Grids sampled before edge
@@ -168,12 +170,15 @@ Hand-over
   reading, and drops the rest. If it holds no fourth word, it reads the rest of the crossing that it is sending, at most
   four words in all, which always fit. The macros then pass to the controller, at most 8 cycles after the start, whatever
   ``ro_ready`` does. ``ro_valid`` drains the kept words during the test. Every taken crossing that is not sent whole is
-  counted in ``CROSSINGS_DISCARDED``.
+  counted in ``CROSSINGS_DISCARDED``. A crossing of which a word has been offered on ``ro_valid`` before the start cycle
+  is kept. Whether a crossing with no word offered yet is kept is free.
 
 End
   The FIFO is emptied, the reservation and the fill count are cleared, the fail bits are set and ``mbist_done`` rises.
   ``mbist_done`` and the fail bits hold until the next start or ``rst_n``. The test takes 5,127 cycles from the start
   cycle to the rise of ``mbist_done``: four cycles of hand-over, 5,120 operations and three cycles for the last compare.
+  ``mbist_done`` falls, and the running bit rises, at the edge after the start cycle, and running falls as
+  ``mbist_done`` rises. A start whose start cycle is the edge at which ``mbist_done`` rises, or later, begins a new test.
 
 During the test the candidate path keeps working and the ``cand_`` ports carry every list as usual.
 
@@ -231,7 +236,11 @@ Unused bits read zero. The ``axi`` registers are reset by ``axi_rst_n``; the ``c
 * A write to ``MBIST_CONTROL`` starts a test only when strobe 0 is high and data bit 0 is 1. Other writes have no effect
   and answer ``OKAY``.
 * A read returns a ``clk`` register's value from the cycle before the read's handshake edge. The accept counters change
-  two edges after the accept is sampled.
+  two edges after the accept is sampled. ``ALIGNMENT_ERRORS`` changes two edges after the grid is sampled, and
+  ``CROSSINGS_DISCARDED`` two edges after the start cycle.
+* A write of ``ACCEPT_LATENCY`` with handshake edge H applies to accepts sampled from edge H+2 on. ``axi_rst_n`` acts on
+  every configuration register as a write whose handshake edge is the first ``axi_clk`` edge after edge E+1, E being the
+  first edge that samples the pin low.
 
 Resets
 ------
@@ -285,7 +294,7 @@ MBIST start during a test                                   ignored
 access in the first cycle after ``axi_rst_n`` ends          served normally
 access to a ``clk`` register in the first cycle after       served normally
 ``rst_n`` ends
-access to a ``clk`` register as ``rst_n`` falls              completed by edge E+3 and served normally, or held until the
+access to a ``clk`` register as ``rst_n`` falls             completed by edge E+3 and served normally, or held until the
                                                             core reset ends
 lanes and accept in the first cycle after ``rst_n`` ends    processed
 ==========================================================  ==============================================================

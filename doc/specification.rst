@@ -34,7 +34,8 @@ Tower and window
 Local maximum
   A position is a local maximum when its window sum is strictly greater than the sums at (phi-1, eta-1), (phi-1, eta),
   (phi-1, eta+1) and (phi, eta-1), and greater than or equal to the sums at (phi+1, eta-1), (phi+1, eta), (phi+1, eta+1)
-  and (phi, eta+1). The offsets are the same in every column, with phi modulo 16. Each pair of neighbours is therefore
+  and (phi, eta+1). The offsets are the same in every column, with phi modulo 16. A neighbour position outside eta 0 to
+  15 has window sum zero. Each pair of neighbours is therefore
   compared strictly from one side and loosely from the other, so two neighbours are never both maxima. A plateau that runs
   round the whole phi ring has no maximum, and a saturated grid gives no candidate.
 

@@ -143,8 +143,10 @@ Fail bit   Instance                Macro                                  Words 
 Start
   A test starts on a write of 1 to ``MBIST_CONTROL`` bit 0 with write strobe 0 high, or on a rising edge at
   ``mbist_start``. The start cycle is the handshake edge of the write, or the second ``clk`` edge that samples the pin
-  high. A start while a test runs or while the core is in reset is ignored, and so is a pin that is already high when
-  the core reset ends. The pin may stay high until ``mbist_done`` rises, and it must go low again before the next start.
+  high. A start while a test runs or while the core is in reset is ignored. With ``rst_n`` rising between edges E-1 and
+  E, a pin that is high at edge E+2 is ignored, and one first sampled high at edge E+3 or later starts a test.
+  ``mbist_start`` must stay high for at least two ``clk`` cycles, and low for at least two before it rises again. The pin
+  may stay high until ``mbist_done`` rises.
   A start by the register and by the pin in the same cycle gives one test.
 
 Duration
@@ -163,8 +165,8 @@ Function during the test
   interface specification describes (section MBIST). A tester that only runs MBIST leaves the lanes, ``trig_accept``
   and ``ro_ready`` low.
 
-The MBIST registers are in the ``clk`` domain and are reset by ``rst_n``. While the core reset is asserted the AXI4-Lite
-slave holds their readies low. The AXI4-Lite master is clocked on the rising edges of ``clk`` that close the cycles in
+The MBIST registers are in the ``clk`` domain and are reset by ``rst_n``. The AXI4-Lite slave holds their readies low from two
+edges before the core enters reset until the core leaves it. The AXI4-Lite master is clocked on the rising edges of ``clk`` that close the cycles in
 which ``axi_phase`` is high.
 
 =======  =================  ======  =================================================================  =====
