@@ -274,6 +274,8 @@ module jet_trigger_tb;
   int first_valid_list_edge = -1;
   int last_valid_list_edge = -1;
   logic [31:0] previous_axi_outputs;
+  logic [3:0] previous_write_response = '0;
+  logic [35:0] previous_read_response = '0;
   logic [66:0] previous_readout;
   bit previous_mbist_done = 1'b0;
 
@@ -361,27 +363,65 @@ module jet_trigger_tb;
     return edge_number < 1 ? 1'b0 : axi_pin_at[slot(edge_number)];
   endfunction
 
-  // the synchronized resets after an edge follow the pin as sampled one edge earlier
+  // the core reset after an edge follows the pin as sampled three edges earlier
   function automatic bit core_running(int edge_number);
-    return core_pin(edge_number - 1);
+    return core_pin(edge_number - 3);
   endfunction
 
-  function automatic bit axi_running(int edge_number);
+  // lanes and accepts are taken from the fourth edge after the pin is sampled high
+  function automatic bit core_taken(int edge_number);
+    return core_pin(edge_number - 4);
+  endfunction
+
+  // the synchronized AXI reset after an edge follows the pin as sampled one edge earlier
+  function automatic bit axi_synchronized(int edge_number);
     return axi_pin(edge_number - 1);
   endfunction
 
-  function automatic bit core_running_from(int first_edge, int last_edge);
-    for (int edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
-      if (!core_running(edge_number)) begin
+  // axi_clk edges as axi_phase marks them
+  function automatic bit axi_edge(int edge_number);
+    return phase_at[slot(edge_number - 1)];
+  endfunction
+
+  // both resets asserted after the edge
+  function automatic bit phase_cleared(int edge_number);
+    return !core_running(edge_number) && !axi_synchronized(edge_number);
+  endfunction
+
+  // The AXI slave takes the synchronized reset at the next axi_clk edge, one or two edges later. While the phase is
+  // cleared, axi_phase marks no axi_clk edge, so the edge between the two is either.
+  // 1: running after the edge, 0: in reset, 2: either
+  function automatic int axi_slave_state(int edge_number);
+    if (axi_synchronized(edge_number - 1) == axi_synchronized(edge_number - 2) || axi_edge(edge_number)) begin
+      return int'(axi_synchronized(edge_number - 1));
+    end
+    if (phase_cleared(edge_number - 1)) begin
+      return 2;
+    end
+    return int'(axi_synchronized(edge_number - 2));
+  endfunction
+
+  // A ready seen at edge h rose at the axi_clk edge before it, and the slave answers from the axi_clk edge after its
+  // release, so it ran from edge h-4 on.
+  function automatic bit axi_answering(int handshake_edge);
+    for (int edge_number = handshake_edge - 4; edge_number < handshake_edge; edge_number++) begin
+      if (axi_slave_state(edge_number) == 0) begin
         return 1'b0;
       end
     end
     return 1'b1;
   endfunction
 
-  // lanes and accepts are taken from the second edge after the synchronized release
-  function automatic bit core_taken(int edge_number);
-    return core_pin(edge_number - 2);
+  // A clk register's ready rises at an axi_clk edge up to edge E+1 of a falling rst_n, and from the second axi_clk
+  // edge after the core reset ends, which is edge E+6 or E+7 of a rising one. A handshake at edge h therefore needs
+  // rst_n sampled high from edge h-8 to edge h-4.
+  function automatic bit clk_register_ready(int handshake_edge);
+    for (int edge_number = handshake_edge - 8; edge_number <= handshake_edge - 4; edge_number++) begin
+      if (!core_pin(edge_number)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // time base
@@ -1274,7 +1314,7 @@ module jet_trigger_tb;
         write_outstanding = 1'b1;
         handshake_edge = edge_count + 1;
         axi_write_edge = handshake_edge;
-        if (!axi_running(handshake_edge)) begin
+        if (!axi_answering(handshake_edge)) begin
           fail($sformatf("write to %03h accepted at edge %0d while the AXI reset was asserted", address, handshake_edge));
         end
         if (is_writable(address)) begin
@@ -1359,7 +1399,7 @@ module jet_trigger_tb;
         read_outstanding = 1'b1;
         handshake_edge = edge_count + 1;
         axi_read_edge = handshake_edge;
-        if (!axi_running(handshake_edge)) begin
+        if (!axi_answering(handshake_edge)) begin
           fail($sformatf("read of %03h accepted at edge %0d while the AXI reset was asserted", address, handshake_edge));
         end
         break;
@@ -1631,8 +1671,9 @@ module jet_trigger_tb;
       last_valid_list_edge = sample_edge;
     end
 
-    // Lists of grids sampled in reset are empty and invalid, lists caught in flight by a reset are invalid. The
-    // specification leaves open whether their sector and crossing are the grid's or cleared, so either is taken.
+    // Lists of grids sampled in reset are empty and invalid, and so are lists caught in flight by a reset. The list
+    // launched at the edge after which the core is in reset is invalid, with its candidates free. The sector and
+    // crossing of all these are the grid's or zero.
     if (!core_taken(grid)) begin
       if (cand_valid || seen[111:0] != '0) begin
         fail($sformatf("list of grid %0d (sampled under rst_n): valid %0d candidates %h, expected an invalid empty list",
@@ -1642,7 +1683,7 @@ module jet_trigger_tb;
       return;
     end
     killed = 1'b0;
-    for (int edge_number = grid; edge_number <= grid + LIST_LATENCY - 1; edge_number++) begin
+    for (int edge_number = grid; edge_number < sample_edge; edge_number++) begin
       if (!core_running(edge_number)) begin
         killed = 1'b1;
       end
@@ -1656,6 +1697,11 @@ module jet_trigger_tb;
       return;
     end
     if (!core_running(sample_edge)) begin
+      if (cand_valid) begin
+        fail($sformatf("list of grid %0d at edge %0d, as the core enters reset: valid 1, expected an invalid list", grid,
+                       sample_edge));
+      end
+      check_invalid_header(grid, seen);
       return;
     end
     expected = grid_entry[index];
@@ -1833,16 +1879,31 @@ module jet_trigger_tb;
 
   task automatic check_axi_outputs(int sample_edge);
     logic [31:0] now;
-    bit quiet;
     now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
            s_axi_rdata[22:0]};
-    if (now !== previous_axi_outputs && !phase_at[slot(sample_edge - 1)] && axi_running(sample_edge)) begin
+    if (now !== previous_axi_outputs && !axi_edge(sample_edge) && !phase_cleared(sample_edge - 1)) begin
       fail($sformatf("AXI outputs changed after edge %0d, which is not an axi_clk edge", sample_edge));
     end
     previous_axi_outputs = now;
 
-    // a response needs a transfer of the master's
-    if (response_check && axi_phase && axi_running(sample_edge - 4)) begin
+    // a response waiting for its ready holds until the slave takes the AXI reset
+    if (axi_edge(sample_edge) && axi_slave_state(sample_edge) == 1) begin
+      if (previous_write_response[3:2] == 2'b10
+          && {s_axi_bvalid, s_axi_bresp} !== {1'b1, previous_write_response[1:0]}) begin
+        fail($sformatf("BVALID %0d BRESP %0d after edge %0d, with BRESP %0d waiting for BREADY", s_axi_bvalid,
+                       s_axi_bresp, sample_edge, previous_write_response[1:0]));
+      end
+      if (previous_read_response[35:34] == 2'b10
+          && {s_axi_rvalid, s_axi_rresp, s_axi_rdata} !== {1'b1, previous_read_response[33:0]}) begin
+        fail($sformatf("RVALID %0d RRESP/RDATA %h after edge %0d, with %h waiting for RREADY", s_axi_rvalid,
+                       {s_axi_rresp, s_axi_rdata}, sample_edge, previous_read_response[33:0]));
+      end
+    end
+    previous_write_response = {s_axi_bvalid, s_axi_bready, s_axi_bresp};
+    previous_read_response = {s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata};
+
+    // a response needs a transfer of the master's, which the master drops once it sees axi_rst_n
+    if (response_check && axi_phase && axi_pin(sample_edge + 1) && axi_slave_state(sample_edge) == 1) begin
       if (s_axi_bvalid && !write_outstanding) begin
         fail("BVALID high with no write outstanding");
       end
@@ -1851,22 +1912,13 @@ module jet_trigger_tb;
       end
     end
 
-    quiet = 1'b1;
-    for (int edge_number = sample_edge - 3; edge_number <= sample_edge; edge_number++) begin
-      if (axi_pin(edge_number)) begin
-        quiet = 1'b0;
-      end
-    end
-    if (quiet && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
+    if (axi_slave_state(sample_edge) == 0 && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready
+                                              || s_axi_rvalid)) begin
       fail($sformatf("AXI ready or valid high under axi_rst_n: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
     end
 
-    // A handshake at edge sample_edge + 1 is allowed with the core running after the five edges before it, since the
-    // readies rise at the second axi_clk edge after the release. One at the first axi_clk edge after the reset took
-    // effect is the SLVERR case.
-    quiet = !(core_running_from(sample_edge - 4, sample_edge) || core_running_from(sample_edge - 6, sample_edge - 2));
-    if (quiet && axi_phase) begin
+    if (axi_phase && !clk_register_ready(sample_edge + 1)) begin
       if (s_axi_awvalid && s_axi_wvalid && is_core_address(s_axi_awaddr) && (s_axi_awready || s_axi_wready)) begin
         fail($sformatf("write to clk register %03h ready for edge %0d under rst_n", s_axi_awaddr, sample_edge + 1));
       end
@@ -1882,12 +1934,12 @@ module jet_trigger_tb;
     both_held = 1'b1;
     one_running = 1'b1;
     for (int edge_number = sample_edge - 2; edge_number <= sample_edge; edge_number++) begin
-      if (core_running(edge_number) || axi_running(edge_number)) begin
+      if (!phase_cleared(edge_number)) begin
         both_held = 1'b0;
       end
     end
     for (int edge_number = sample_edge - 3; edge_number <= sample_edge; edge_number++) begin
-      if (!core_running(edge_number) && !axi_running(edge_number)) begin
+      if (phase_cleared(edge_number)) begin
         one_running = 1'b0;
       end
     end
@@ -1954,7 +2006,7 @@ module jet_trigger_tb;
       end
     end
     if (rst_n && !core_pin(sample_edge)) begin
-      fill_start_grid = sample_edge + 3;
+      fill_start_grid = sample_edge + 5;
       if (verbose) begin
         $display("rst_n released before edge %0d, first grid taken %0d", sample_edge + 1, fill_start_grid);
       end
@@ -2407,6 +2459,9 @@ module jet_trigger_tb;
     bit aborted;
     bit read_aborted;
     bit met;
+    int release_edge;
+    int handshake_edge;
+    int expected_edge;
     int latencies [10] = '{0, 1, 23, 24, 25, 100, 499, 500, 501, 511};
     logic [11:0] unmapped [12] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h140, 12'h144, 12'h200, 12'h504,
                                    12'h7FC, 12'h904, 12'hFFC};
@@ -2557,6 +2612,7 @@ module jet_trigger_tb;
     section("clk registers under rst_n");
     next_drive();
     rst_n = 1'b0;
+    core_assert_edge = edge_count + 1;
     wait_cycles(6);
     check_register(ID_ADDRESS);
     check_register(THRESHOLD_ADDRESS);
@@ -2572,8 +2628,10 @@ module jet_trigger_tb;
       begin
         wait_cycles(40);
         rst_n = 1'b1;
+        core_release_edge = edge_count + 1;
       end
     join
+    check_reset_edge(MBIST_CONTROL_ADDRESS, axi_write_request_edge, axi_write_edge);
     wait_cycles(10);
     check_register(MBIST_STATUS_ADDRESS);
     check_register(MBIST_CONTROL_ADDRESS);
@@ -2591,7 +2649,7 @@ module jet_trigger_tb;
     write_register(MBIST_CONTROL_ADDRESS, 32'h0);
     check_register(TAKEN_ADDRESS, 12);
 
-    section("readies under axi_rst_n");
+    section("readies under axi_rst_n, a read waiting across its release");
     response_check = 1'b0;
     next_axi_drive();
     master_awaddr = THRESHOLD_ADDRESS;
@@ -2606,10 +2664,36 @@ module jet_trigger_tb;
     assert_axi_reset();
     wait_cycles(14);
     axi_idle_write();
-    axi_idle_read();
     master_bready = 1'b0;
-    master_rready = 1'b0;
     axi_rst_n = 1'b1;
+    release_edge = edge_count + 1;
+
+    // The read of ID stays requested across the release. The slave takes the release at the first axi_clk edge after
+    // edge E+1 and answers from the next one, so the handshake comes two axi_clk edges after the release.
+    handshake_edge = -1;
+    next_axi_drive();
+    for (int cycle = 0; cycle < 12 && handshake_edge < 0; cycle++) begin
+      to_sample_point();
+      if (s_axi_arready) begin
+        handshake_edge = edge_count + 1;
+      end
+      next_axi_drive();
+    end
+    axi_idle_read();
+    to_sample_point();
+    if (handshake_edge < 0) begin
+      fail("a read waiting across the release of axi_rst_n was not taken");
+    end else if (!s_axi_rvalid || s_axi_rdata !== ID_VALUE || s_axi_rresp !== OKAY) begin
+      fail($sformatf("read of ID taken at edge %0d after axi_rst_n: RVALID %0d RDATA %08h RRESP %0d", handshake_edge,
+                     s_axi_rvalid, s_axi_rdata, s_axi_rresp));
+    end
+    expected_edge = (axi_edge(release_edge + 2) ? release_edge + 2 : release_edge + 3) + 4;
+    if (handshake_edge >= 0 && handshake_edge != expected_edge) begin
+      fail($sformatf("read of ID waiting across axi_rst_n (first high at edge %0d) taken at edge %0d, expected %0d",
+                     release_edge, handshake_edge, expected_edge));
+    end
+    next_axi_drive();
+    master_rready = 1'b0;
     response_check = 1'b1;
     check_register(THRESHOLD_ADDRESS, 12);
     check_config();
@@ -2744,79 +2828,160 @@ module jet_trigger_tb;
     check_register(MASK_ADDRESS + 12'h00C);
   endtask
 
-  // The core reset takes effect after the edge that follows the first edge sampling rst_n low. An access to a clk
-  // register whose handshake edge lies within one axi_clk cycle of that edge may end normally or with SLVERR. Earlier
-  // ones end normally, one two edges after it ends with SLVERR, and later ones wait for the release.
-  function automatic int reset_effect_distance(int handshake_edge);
-    return handshake_edge - (core_assert_edge + 1);
-  endfunction
+  // An access to a clk register as rst_n falls completes by edge E+3 and is served normally. Otherwise its ready
+  // waits for the second axi_clk edge after the core reset ends, which is edge E+6 or E+7 of the rising rst_n, and
+  // the handshake comes at the next axi_clk edge.
+  task automatic check_reset_edge(logic [11:0] address, int request_edge, int handshake_edge);
+    int held_edge;
+    if (handshake_edge <= core_assert_edge + 3) begin
+      return;
+    end
+    held_edge = axi_edge(core_release_edge + 8) ? core_release_edge + 8 : core_release_edge + 9;
+    if (handshake_edge < held_edge) begin
+      fail($sformatf("access to %03h taken at edge %0d, rst_n first low at edge %0d and high at %0d: %s %0d", address,
+                     handshake_edge, core_assert_edge, core_release_edge, "expected by E+3 or at", held_edge));
+    end else if (handshake_edge > held_edge && request_edge < held_edge - 1) begin
+      fail($sformatf("access to %03h requested at edge %0d taken at %0d, rst_n first high at %0d: expected at %0d",
+                     address, request_edge, handshake_edge, core_release_edge, held_edge));
+    end
+  endtask
 
   task automatic check_reset_read(logic [11:0] address, logic [31:0] value_earlier, logic [31:0] data,
                                   logic [1:0] response, bit aborted, int handshake_edge);
-    int distance;
-    distance = reset_effect_distance(handshake_edge);
     if (verbose) begin
-      $display("read of %03h around rst_n: handshake %0d edges from the reset taking effect, %0d response %0d", address,
-               distance, data, response);
+      $display("read of %03h around rst_n: handshake at edge %0d, rst_n low at %0d, high at %0d, %0d response %0d",
+               address, handshake_edge, core_assert_edge, core_release_edge, data, response);
     end
     if (aborted) begin
       fail($sformatf("read of %03h around rst_n did not complete", address));
-    end else if (distance < -1) begin
+      return;
+    end
+    if (handshake_edge <= core_assert_edge + 3) begin
       if (data !== value_earlier || response !== OKAY) begin
-        fail($sformatf("read of %03h at edge %0d, before rst_n took effect: %0d response %0d, expected %0d with OKAY",
-                       address, handshake_edge, data, response, value_earlier));
-      end
-    end else if (distance <= 1) begin
-      if (!(data === value_earlier && response === OKAY) && !(data === 32'h0 && response === SLVERR)) begin
-        fail($sformatf("read of %03h at edge %0d, as rst_n took effect: %0d response %0d, expected %0d with OKAY %s",
-                       address, handshake_edge, data, response, value_earlier, "or 0 with SLVERR"));
-      end
-    end else if (handshake_edge < core_release_edge) begin
-      if (data !== 32'h0 || response !== SLVERR) begin
-        fail($sformatf("read of %03h at edge %0d, ready as rst_n took effect: %0d response %0d, expected 0 with SLVERR",
-                       address, handshake_edge, data, response));
+        fail($sformatf("read of %03h at edge %0d, rst_n first low at %0d: %0d response %0d, expected %0d with OKAY",
+                       address, handshake_edge, core_assert_edge, data, response, value_earlier));
       end
     end else if (data !== 32'h0 || response !== OKAY) begin
-      fail($sformatf("read of %03h at edge %0d, after rst_n: %0d response %0d, expected 0 with OKAY", address,
-                     handshake_edge, data, response));
+      fail($sformatf("read of %03h at edge %0d, rst_n first high at %0d: %0d response %0d, expected 0 with OKAY",
+                     address, handshake_edge, core_release_edge, data, response));
     end
-    check_ready_rise(address, axi_read_request_edge, handshake_edge);
-  endtask
-
-  // an access waiting through rst_n is taken at the first axi_clk edge after the readies rise, which they do at the
-  // second axi_clk edge after the release
-  task automatic check_ready_rise(logic [11:0] address, int request_edge, int handshake_edge);
-    if (handshake_edge > core_release_edge && request_edge < core_release_edge + 6
-        && handshake_edge > core_release_edge + 7) begin
-      fail($sformatf("access to %03h waiting through rst_n (released before edge %0d) taken only at edge %0d", address,
-                     core_release_edge, handshake_edge));
-    end
+    check_reset_edge(address, axi_read_request_edge, handshake_edge);
   endtask
 
   task automatic check_reset_write(logic [1:0] response, bit aborted, int handshake_edge);
-    int distance;
-    distance = reset_effect_distance(handshake_edge);
     if (verbose) begin
-      $display("write of MBIST_CONTROL around rst_n: handshake %0d edges from the reset taking effect, response %0d",
-               distance, response);
+      $display("write of MBIST_CONTROL around rst_n: handshake at edge %0d, rst_n low at %0d, high at %0d, response %0d",
+               handshake_edge, core_assert_edge, core_release_edge, response);
     end
     if (aborted) begin
       fail("write of MBIST_CONTROL around rst_n did not complete");
-    end else if (distance < -1 || handshake_edge >= core_release_edge) begin
-      if (response !== OKAY) begin
-        fail($sformatf("write of MBIST_CONTROL at edge %0d, outside the reset window: response %0d, expected OKAY",
-                       handshake_edge, response));
-      end
-    end else if (distance > 1) begin
-      if (response !== SLVERR) begin
-        fail($sformatf("write of MBIST_CONTROL at edge %0d, ready as rst_n took effect: response %0d, expected SLVERR",
-                       handshake_edge, response));
-      end
-    end else if (response !== OKAY && response !== SLVERR) begin
-      fail($sformatf("write of MBIST_CONTROL at edge %0d, as rst_n took effect: response %0d", handshake_edge,
-                     response));
+      return;
     end
-    check_ready_rise(MBIST_CONTROL_ADDRESS, axi_write_request_edge, handshake_edge);
+    if (response !== OKAY) begin
+      fail($sformatf("write of MBIST_CONTROL at edge %0d, rst_n first low at %0d: response %0d, expected OKAY",
+                     handshake_edge, core_assert_edge, response));
+    end
+    check_reset_edge(MBIST_CONTROL_ADDRESS, axi_write_request_edge, handshake_edge);
+  endtask
+
+  // A read of ACCEPTS_TAKEN and a write of 0 to MBIST_CONTROL, with their valids first sampled at the axi_clk edge A
+  // and rst_n first sampled low at an edge E from A+4 to A-3, so that E is an axi_clk edge or lies between two, and
+  // the release at either phase. Every grid is idle, so an accept after the fill count begins is always taken and the
+  // count read before a reset is never zero.
+  task automatic accesses_as_core_reset_falls();
+    int valid_edge;
+    int fall_edge;
+    int release_edge;
+    int accept_edge;
+    int handshake_edge;
+    int request_edge;
+    bit last_edge_met [2][2];
+    string names [2] = '{"read of ACCEPTS_TAKEN", "write of MBIST_CONTROL"};
+    string outcomes;
+    logic [31:0] value_earlier;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    accept_random = 1'b0;
+    stream_case = -1;
+    ready_mode = READY_HIGH;
+    wait_cycles(LIST_LATENCY + 4);
+    wait_readout_idle();
+    foreach (last_edge_met[kind, phase]) begin
+      last_edge_met[kind][phase] = 1'b0;
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      outcomes = "";
+      for (int offset = -4; offset <= 3; offset++) begin
+        for (int late = 0; late < 2; late++) begin
+          if (kind == 0 && model_taken == 0) begin
+            accept_edge = fill_start_grid + config_latency + 2;
+            if (accept_edge < edge_count + 4) begin
+              accept_edge = edge_count + 4;
+            end
+            request_accept(accept_edge, TAKEN);
+            wait_until_edge(accept_edge + 12);
+            wait_readout_idle();
+          end
+          value_earlier = 32'(model_taken);
+
+          next_axi_drive();
+          valid_edge = edge_count + 5;
+          fall_edge = valid_edge - offset;
+          release_edge = fall_edge + 9 + late;
+          fork
+            begin
+              wait_until_edge(valid_edge - 3);
+              if (kind == 0) begin
+                axi_read(TAKEN_ADDRESS, data, response, aborted, 0, 60);
+              end else begin
+                axi_write(MBIST_CONTROL_ADDRESS, 32'h0, 4'hF, response, aborted, 0, 60);
+              end
+            end
+            begin
+              wait_until_edge(fall_edge - 1);
+              rst_n = 1'b0;
+              core_assert_edge = fall_edge;
+              wait_until_edge(release_edge - 1);
+              rst_n = 1'b1;
+              core_release_edge = release_edge;
+            end
+          join
+
+          request_edge = kind == 0 ? axi_read_request_edge : axi_write_request_edge;
+          handshake_edge = kind == 0 ? axi_read_edge : axi_write_edge;
+          if (request_edge != valid_edge) begin
+            fail($sformatf("bench: valids of the %s first sampled at edge %0d, meant for %0d", names[kind], request_edge,
+                           valid_edge));
+          end
+          if (kind == 0) begin
+            check_reset_read(TAKEN_ADDRESS, value_earlier, data, response, aborted, handshake_edge);
+          end else begin
+            check_reset_write(response, aborted, handshake_edge);
+          end
+
+          // the last axi_clk edge up to E+3
+          if (!aborted && handshake_edge == fall_edge + (axi_edge(fall_edge) ? 2 : 3)) begin
+            last_edge_met[kind][axi_edge(fall_edge)] = 1'b1;
+          end
+          outcomes = {outcomes, handshake_edge <= fall_edge + 3 ? "c" : "h"};
+          wait_cycles(4);
+        end
+      end
+      $display("%s with rst_n first low from 4 edges after its valids to 3 before, each at two release phases: %s %s",
+               names[kind], outcomes, "(c completed by E+3, h held)");
+    end
+    foreach (last_edge_met[kind, phase]) begin
+      if (!last_edge_met[kind][phase]) begin
+        fail($sformatf("bench: no %s completed at edge E+%0d with E %s", names[kind], phase ? 2 : 3,
+                       phase ? "an axi_clk edge" : "between two"));
+      end
+    end
+    check_register(MBIST_CONTROL_ADDRESS);
+    check_register(MBIST_STATUS_ADDRESS);
+    check_counters();
+    begin_stream(WORKLOAD);
   endtask
 
   task automatic run_resets();
@@ -2837,6 +3002,12 @@ module jet_trigger_tb;
     accept_percent = 6;
     wait_cycles(600);
 
+    section("clk register accesses as the core reset takes effect");
+    accesses_as_core_reset_falls();
+    ready_mode = READY_RANDOM;
+    accept_random = 1'b1;
+    wait_cycles(300);
+
     section("rst_n alone in mid-traffic");
     for (int round = 0; round < 2; round++) begin
       fork
@@ -2844,7 +3015,8 @@ module jet_trigger_tb;
           pulse_resets(1'b1, 1'b0, round == 0 ? 8 : 13);
           release_edge = core_release_edge;
           request_accept(release_edge + 1, IGNORED);
-          request_accept(release_edge + 2, DROPPED);
+          request_accept(release_edge + 3, IGNORED);
+          request_accept(release_edge + 4, DROPPED);
           request_accept(release_edge + 40, DROPPED);
           request_accept(release_edge + config_latency, DROPPED);
           check_register(TAKEN_ADDRESS, 12);
@@ -2968,6 +3140,9 @@ module jet_trigger_tb;
         end
       join
       check_reset_read(address, value_earlier, data, response, aborted, axi_read_edge);
+
+      // one accept on a grid from before the reset, so that ACCEPTS_DROPPED is not left at zero
+      request_accept((edge_count > release_edge ? edge_count : release_edge) + 4, DROPPED);
       accept_random = 1'b1;
       wait_cycles(250);
       accept_random = 1'b0;
@@ -3320,7 +3495,8 @@ module jet_trigger_tb;
     release_edge = core_release_edge;
     begin_stream(WORKLOAD);
     request_accept(release_edge + 1, IGNORED);
-    request_accept(release_edge + 2, DROPPED);
+    request_accept(release_edge + 3, IGNORED);
+    request_accept(release_edge + 4, DROPPED);
     request_accept(release_edge + 5, DROPPED);
     request_accept(release_edge + 17, DROPPED);
     request_accept(release_edge + 60, DROPPED);
@@ -3339,17 +3515,20 @@ module jet_trigger_tb;
     pulse_resets(1'b1, 1'b0, 8);
     release_edge = core_release_edge;
     request_accept(release_edge + 1, IGNORED);
-    request_accept(release_edge + 2, DROPPED);
-    request_accept(release_edge + 3, DROPPED);
+    request_accept(release_edge + 3, IGNORED);
+    request_accept(release_edge + 4, DROPPED);
+    request_accept(release_edge + 5, DROPPED);
     request_accept(release_edge + 10, DROPPED);
     request_accept(release_edge + 50, DROPPED);
     request_accept(release_edge + config_latency - 1, DROPPED);
     request_accept(release_edge + config_latency, DROPPED);
-    request_accept(release_edge + config_latency + 1, ANY);
-    request_accept(release_edge + config_latency + 2, ANY);
-    request_accept(release_edge + config_latency + 3, ANY);
+    request_accept(release_edge + config_latency + 1, DROPPED);
+    request_accept(release_edge + config_latency + 2, DROPPED);
+    request_accept(release_edge + config_latency + 3, DROPPED);
+    request_accept(release_edge + config_latency + 4, ANY);
+    request_accept(release_edge + config_latency + 5, ANY);
     accept_random = 1'b0;
-    wait_until_edge(release_edge + config_latency + 4);
+    wait_until_edge(release_edge + config_latency + 6);
     ready_mode = READY_HIGH;
     wait_readout_idle();
     check_counters();
@@ -3611,6 +3790,7 @@ module jet_trigger_tb;
 
   task automatic run_mbist();
     int accept_edge;
+    int release_edge;
     int pin_edge;
     int end_edge;
     int write_lag;
@@ -3742,6 +3922,25 @@ module jet_trigger_tb;
     wait_cycles(10);
     check_register(MBIST_STATUS_ADDRESS);
     check_counters();
+
+    // with rst_n first high at edge E, the pin is ignored when high at E+2 and starts a test from E+3 on
+    section("a start pin first sampled high two and three edges after rst_n");
+    for (int delay = 2; delay <= 3; delay++) begin
+      pulse_resets(1'b1, 1'b0, 8);
+      release_edge = core_release_edge;
+      wait_until_edge(release_edge + delay - 1);
+      mbist_start = 1'b1;
+      wait_until_edge(release_edge + 3);
+      if (delay == 3) begin
+        mbist_started(release_edge + 4);
+      end
+      wait_cycles(20);
+      check_register(MBIST_STATUS_ADDRESS);
+      check_register(MBIST_CONTROL_ADDRESS);
+      mbist_start = 1'b0;
+      wait_mbist_done();
+      check_register(MBIST_STATUS_ADDRESS);
+    end
   endtask
 
   task automatic run_mbist_fault();
