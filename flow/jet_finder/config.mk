@@ -56,3 +56,4 @@ export CAP_MARGIN = 50
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/antennas.tcl
