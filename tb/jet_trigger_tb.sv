@@ -1627,10 +1627,13 @@ module jet_trigger_tb;
     axi_idle_write();
     axi_idle_read();
     config_defaults(0);
-    wait_cycles(4);
+
+    // A netlist starts with its synchronizers, the core reset stages and the phase register unknown, so the monitors
+    // wait until the reset has passed all of them.
+    wait_cycles(6);
     monitors_on = 1'b1;
     candidate_check_start = edge_count;
-    wait_cycles(8);
+    wait_cycles(6);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     core_release_edge = edge_count + 1;
