@@ -39,14 +39,22 @@ module jet_latency_buffer (
   // no list is written while the test owns or is about to own the macros
   assign write_enable = !mbist_active;
 
-  // write pointer and fill count
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The write pointer is cleared at a clock edge. Its clear would otherwise start paths from the reset's assertion
+  // through the accept address adder and into the macros' address pins, which take most of a cycle themselves.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  // fill count
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       fill_count <= '0;
       flush_count <= '0;
     end else begin
-      write_pointer <= write_pointer + 9'd1;
       if (flush_count != FLUSH) begin
         flush_count <= flush_count + 5'd1;
       end
