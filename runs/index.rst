@@ -39,6 +39,9 @@ finder-7  jet_finder   34be1c9           GDS, whole sign-off  +1.604    0       
 top-24    jet_trigger  34be1c9, 41fc1e9  ECO, sign-off        +0.081    0         +0.043     0         \-   456,007 um2    ECO retry; probe cell; 50 slew pins
 top-25    jet_trigger  top-24 placement  GDS, flow            +0.010    0         +0.050     0         \-   \-             axi_clk row buffers; 24 slew pins
 top-26    jet_trigger  top-24 repair     ECO sizing, flow     +0.160    0         +0.050     \-        \-   \-             ports found by driver; 27 slew pins
+finder-8  jet_finder   d422c18           GDS, sign-off        +0.145    0         +0.046     0         0    198,830 um2    clear arcs timed; 24 slew pins
+top-27    jet_trigger  52147f5           global route, flow   -5.540    \-        -0.100     0         \-   \-             write pointer clear; congestion
+finder-9  jet_finder   1ff61ec           GDS, flow            \-        \-        \-         0         \-   \-             sized after diodes; no slew pin
 ========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst.
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9).

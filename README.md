@@ -47,17 +47,32 @@ row's middle (3c32a1f, run top-25: 24 slew pins after the ECO against 50, no ant
 floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). The flat skew and setup misses have no fix
 yet. Holding met1 out of the partition channels at global route did not help (run top-21).
 
+The reset scheme changed after top-24 (commits c784655 to cf04034), and the release database does not have the change.
+In the release, an access to a `clk` register whose ready was already high as the core reset took effect completed
+with `SLVERR` while the core was in reset. The core reset now passes two more flops after its synchronizer, and the
+AXI slave raises readies for `clk` registers only while the synchronizer output is high, so every such access
+completes two edges before the core enters reset; the bench's `resets` run checks it at both `axi_clk` phases, read and
+write, and fails on the earlier RTL. The AXI reset is taken at an `axi_clk` edge. Both levels' constraints now enable
+OpenSTA's clear-to-output arcs, so each reset's assertion is timed on through the registers that it clears, and the
+MBIST collar select is timed in mbist; the flat timing reports both apart (`reset_clear`, `collar_select`), and its
+bad-input run shows each fail without the change. Neither has passed on a routed layout yet. Run top-27 (finder-8),
+the first with the change, found the clear of the latency buffer's write pointer to be the worst path (-0.86 ns after
+the tree) and ended its global route congested (-5.54 ns), so it was stopped; the pointer is now cleared at a clock
+edge (cf04034). Its partition missed the slew limit on 24 pins at diodes that came after the flow's sizing, which
+commit 1ff61ec answers (trial finder-9). A whole run of commit cf04034 (top-28, finder-10) was started and had not
+ended when this was written, so no figure of it is given here.
+
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
-| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed twice during closure, each for timing misses that its commit message quotes (commits 3b8ba57 and 01dc81d); changes asked for after release come as ECO patches |
-| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run too; no known misses. One survivor in the top's control draw, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
-| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte |
+| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed twice during closure, each for timing misses that its commit message quotes (commits 3b8ba57 and 01dc81d), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
+| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run too, and `--only bench,mutants` passes on the top at commit 1d86b41 with the new reset timing; no known misses. One survivor in the top's control draw, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
+| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed (finder-8) 24 slew pins and 3 capacitance pins at ss at antenna diodes, answered by commit 1ff61ec |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own (specification, Clock tree); the release run's tree equals top-14's byte for byte. Sign-off `clocks` passes; flat insertion 5.535 ns and skew 0.699 ns at ss |
 | top routing and ECO | detailed route clean; the ECO stage (`flow/jet_trigger/eco*.tcl`) repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers pins whose diodes do not mend the antenna rule, adds diodes and routes each step in a session of its own |
 | top sign-off | release: `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open. Run top-24: `SIGNOFF FAIL`, grid cut by a probe cell that the ECO chose (fixed in b28ff7e), so IR, DRC and LVS did not run; antenna 1 net, electrical 50 slew pins |
-| flat timing, SRAM slack, partition budgets, IR split | run top-24: skew 0.730 ns and setup -0.013 ns at ss fail, SRAM slack and 18 budget rows pass, IR split not measured; pass on the release run: flat setup +0.031 ns, hold met at ss and ff in every mode; every SRAM pin group over 1.0 ns (least 2.076 ns, estimates); 18 of 18 budget rows; IR together 0.29% |
+| flat timing, SRAM slack, partition budgets, IR split | the `reset_clear` and `collar_select` items have not run on a routed layout (at top-27's congested global route: 74 of 4,376 clear-arc endpoints missed, worst -1.049 ns; the collar select had 2.591 ns at least, an estimate); run top-24: skew 0.730 ns and setup -0.013 ns at ss fail, SRAM slack and 18 budget rows pass, IR split not measured; pass on the release run: flat setup +0.031 ns, hold met at ss and ff in every mode; every SRAM pin group over 1.0 ns (least 2.076 ns, estimates); 18 of 18 budget rows; IR together 0.29% |
 | scan shift, four-state simulation, floorplan check | pass on the release run: 20 chains in 1,528 cycles; no control output unknown after reset; floorplan, pins, layers and chains as specified |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views) |
 | open items | listed in `signoff/pending` with their figures |
@@ -92,7 +107,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-6, top-20 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists in 1,528 cycles; top chains up to 1,328 flops (*Jet-core cluster trigger: scan and BIST*) | top-20 |
 | insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7; 0.730 ns at ss in top-24 (open, `signoff/pending`) | top-20, top-24 |
-| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0`; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes) | top-20 |
+| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0`; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 2.591 ns at least at global route (readout RAM 1 `din0[24]`), not yet on a routed layout | top-20, top-27 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
 | antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 50 pins in run top-24 (open, `signoff/pending`) | top-20, top-24 |
 
