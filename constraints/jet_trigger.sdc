@@ -153,3 +153,56 @@ if {$functional} {
 set_input_delay {*}[lrange $core 0 1] 0.0 $asynchronous
 set_max_delay -ignore_clock_latency 6.0 -from $asynchronous
 set_false_path -hold -from $asynchronous
+
+# A register that a synchronized reset clears holds its output while that reset is asserted, whatever its data input
+# does. A path from the reset through one such register's clear into the data input of another that the same reset
+# clears therefore changes no register, and is false. Every other path through a clear, into registers of the other
+# domain, registers without a reset, the macros and the ports, stays timed. The flat timing checks the premise, that
+# the assertion reaches every clear pin before the next edge of its register's clock.
+proc reset_cleared_registers {source} {
+  set registers {}
+  set pending [get_pins -of_objects $source -filter "direction == output"]
+  set visited {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending pin]
+    foreach load [sta::net_load_pins [get_nets -of_objects $pin]] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[get_property $load lib_pin_name] in {RESET_B SET_B}} {
+        lappend registers $cell
+      } elseif {![dict exists $::reset_stops $name] && ![dict exists $visited $name]
+          && ![regexp {sky130_sram_|jet_finder|__s?dlclkp} [get_property $cell ref_name]]} {
+        dict set visited $name 1
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $registers
+}
+if {$functional} {
+  set ::reset_stops {}
+  foreach register [all_registers -cells] {
+    dict set ::reset_stops [get_full_name $register] 1
+  }
+  foreach source [all_registers -cells] {
+    if {![string match u_reset_control.* [get_full_name $source]]} {
+      continue
+    }
+    set cleared [reset_cleared_registers $source]
+    if {[llength $cleared] == 0} {
+      continue
+    }
+    set clears {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $cleared -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {$name in {RESET_B SET_B}} {
+        lappend clears $pin
+      } elseif {$name ne "CLK"} {
+        lappend data_pins $pin
+      }
+    }
+    set_false_path -from $source -through $clears -to $data_pins
+  }
+  unset ::reset_stops
+}

@@ -96,6 +96,11 @@ copy_level $top $out/sram/top
 rm $out/sram/top/layout/final.v
 delay_chain $top/layout/final.v $out/sram/top/layout/final.v '\u_control.u_latency_ram2.u_macro' csb0 10
 
+# top netlist with sixteen delay cells ahead of the clear of one register that the core reset clears
+copy_level $top $out/reset/top
+rm $out/reset/top/layout/final.v
+delay_chain $top/layout/final.v $out/reset/top/layout/final.v '\u_control.u_discarded_counter.count[4]$_DFF_PN0_' RESET_B 16
+
 # partition report with the VDD drop raised to 1.5%, which the flat 3% alone would let pass
 python3 - $partition_report $out/partition_report.json <<'EOF'
 import json
@@ -122,7 +127,7 @@ for sdc in without_clear_arcs select_held; do
   fi
 done
 
-# the clean inputs and the five damaged ones at the slow corner, three at a time
+# the clean inputs and the six damaged ones at the slow corner, three at a time
 run() {
   local name=$1 top_dir=$2 partition_dir=$3 modes=$4
   shift 4
@@ -138,6 +143,8 @@ wait -n
 run clear_arcs $top $partition func --sdc $out/without_clear_arcs.sdc &
 wait -n
 run select $top $partition mbist --sdc $out/select_held.sdc &
+wait -n
+run reset $out/reset/top $partition func &
 wait
 python3 scripts/ir_split.py --top $top_report --partition $partition_report > $out/ir_clean.log 2>&1
 python3 scripts/ir_split.py --top $top_report --partition $out/partition_report.json > $out/ir_damaged.log 2>&1
@@ -177,5 +184,6 @@ judge "the delay chain on a macro's select" "sram/u_control.u_latency_ram2.u_mac
 judge "the constraints without clear arcs" "reset_clear/setup/func/$corner" lower $out/clean.log $out/clear_arcs.log
 judge "the collar select held at 1" "collar_select/setup/u_control.u_latency_ram0.u_macro/$corner" lower $out/clean.log \
   $out/select.log
+judge "the delay chain on a counter's clear" "reset_assertion/func/$corner" lower $out/clean.log $out/reset.log
 judge "the partition report with a 1.5% drop" "ir/partition/VDD" higher $out/ir_clean.log $out/ir_damaged.log
 exit $status

@@ -179,6 +179,53 @@ if {$mode in {func mbist}} {
   }
 }
 
+# The constraints take paths from a reset through one cleared register into another that the same reset clears as
+# false, because the second is held by its clear. That needs the assertion at every clear pin before the next edge of
+# the register's clock, which is checked here at the slow corner.
+if {$mode in {func mbist} && $::env(FLAT_ROLE) eq "slow"} {
+  set ::reset_stops {}
+  foreach register [all_registers -cells] {
+    dict set ::reset_stops [get_full_name $register] 1
+  }
+  set counted 0
+  set late {}
+  set worst ""
+  set worst_pin ""
+  foreach source $sources {
+    foreach register [reset_cleared_registers $source] {
+      foreach clear [get_pins -of_objects $register -filter "direction == input"] {
+        if {[get_property $clear lib_pin_name] ni {RESET_B SET_B}} {
+          continue
+        }
+        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+        set clocks [get_property $clock_pin clocks]
+        set arrival [get_property $clear arrival_max_fall]
+        set edge [get_property $clock_pin arrival_min_rise]
+        if {[llength $clocks] == 0 || $arrival eq "" || $edge eq ""} {
+          lappend late "[get_full_name $clear] (not timed)"
+          continue
+        }
+        incr counted
+        set slack [expr {[get_property [lindex $clocks 0] period] + $edge - $arrival}]
+        if {$slack < 0.0} {
+          lappend late [get_full_name $clear]
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_pin [get_full_name $clear]
+        }
+      }
+    }
+  }
+  unset ::reset_stops
+  if {$worst eq ""} {
+    verdict reset_assertion/$mode/$corner 0 "no clear pin of a register that a synchronized reset clears was found"
+  } else {
+    verdict reset_assertion/$mode/$corner [expr {[llength $late] == 0}] \
+      "$counted clear pins, least margin [ns $worst] ns to the next clock edge at $worst_pin, [llength $late] late[examples $late]"
+  }
+}
+
 # The collar select switches at speed at both ends of a test. Its paths through the collar muxes into the macros are
 # held to the macro margin of 1.0 ns at the slow corner.
 if {$mode eq "mbist"} {
