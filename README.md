@@ -54,8 +54,14 @@ AXI slave raises readies for `clk` registers only while the synchronizer output 
 completes two edges before the core enters reset; the bench's `resets` run checks it at both `axi_clk` phases, read and
 write, and fails on the earlier RTL. The AXI reset is taken at an `axi_clk` edge. Both levels' constraints now enable
 OpenSTA's clear-to-output arcs, so each reset's assertion is timed on through the registers that it clears, and the
-MBIST collar select is timed in mbist; the flat timing reports both apart (`reset_clear`, `collar_select`), and its
-bad-input run shows each fail without the change. Neither has passed on a routed layout yet. Run top-27 (finder-8),
+MBIST collar select is timed in mbist; the flat timing reports both apart (`reset_clear`, `collar_select`). A path
+from a reset through one cleared register into another that the same reset clears is taken as false, since the second
+is held by its clear, and the flat timing checks the premise (`reset_assertion`: the assertion at every clear pin
+before its register's next clock edge). The flat timing's bad-input run holds each new item against a damaged input
+(constraints without the clear arcs, the select held at 1, a delayed clear), but no layout has reached sign-off with
+these items yet, so neither the items nor their bad-input cases have run on one; on run top-27's global route,
+through the same code in a placement session, `reset_assertion` passed with 5.867 ns to spare and 22 clear-arc
+endpoints were left over the limit once the false paths were taken out. Run top-27 (finder-8),
 the first with the change, found the clear of the latency buffer's write pointer to be the worst path (-0.86 ns after
 the tree) and ended its global route congested (-5.54 ns), so it was stopped; the pointer is now cleared at a clock
 edge (cf04034). Its partition missed the slew limit on 24 pins at diodes that came after the flow's sizing, which
