@@ -250,8 +250,8 @@ samples a reset pin at its new level.
 
 The core reset passes two more flip-flops. If ``rst_n`` falls between edges E-1 and E, the core enters reset after edge
 E+3. Lanes and accepts sampled from edge E+3 on are ignored until the release, and every grid still in the pipeline is
-cleared, so the list launched at edge E+3 is invalid and the lists launched after it are also empty. The sector and
-crossing of these lists are free. If ``rst_n`` rises between edges E-1 and E, the core leaves reset after edge E+3. Lanes
+cleared, so the list launched at edge E+3 is invalid and the lists launched after it are also empty. The candidates
+of the list launched at edge E+3, and the sector and crossing of all these lists, are free. If ``rst_n`` rises between edges E-1 and E, the core leaves reset after edge E+3. Lanes
 and accepts sampled at edge E+4 or later are processed, and those sampled earlier are ignored. The AXI slave sees the
 core reset from edge E+1, two edges before the core, so that no access to a ``clk`` register completes while the core is
 in reset (section AXI4-Lite).
