@@ -179,7 +179,9 @@ proc reset_cleared_registers {source} {
   }
   return $registers
 }
-if {$functional} {
+# The scan swap at the floorplan makes every flop anew, which would leave these exceptions empty, so they are set once
+# the tree is built.
+if {$functional && [info exists ::clock_tree_built] && $::clock_tree_built} {
   set ::reset_stops {}
   foreach register [all_registers -cells] {
     dict set ::reset_stops [get_full_name $register] 1
