@@ -65,15 +65,19 @@ endpoints were left over the limit once the false paths were taken out. Run top-
 the first with the change, found the clear of the latency buffer's write pointer to be the worst path (-0.86 ns after
 the tree) and ended its global route congested (-5.54 ns), so it was stopped; the pointer is now cleared at a clock
 edge (cf04034). Its partition missed the slew limit on 24 pins at diodes that came after the flow's sizing, which
-commit 1ff61ec answers (trial finder-9). A whole run of commit cf04034 (top-28, finder-10) was started and had not
-ended when this was written, so no figure of it is given here.
+commit 1ff61ec answers (trial finder-9). A whole run, finder-10 and top-28, was then started by `make signoff` from an
+empty build folder. Its partition, built with the files of commit cbaec10, signs off with `--record`:
+`SIGNOFF PASS jet_finder: 28 passed` (setup +0.154 ns on the reset's clear-arc path, hold +0.048 ns, no slew or
+capacitance pin over). Its top stopped at the floorplan, where the flow had written the new reset exceptions out empty
+after the scan swap (STA-0562); commit 059fa8f sets them once the tree is built, and the top was started again from
+synthesis with it. It had not ended when this was written, so no figure of the top is given here.
 
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed twice during closure, each for timing misses that its commit message quotes (commits 3b8ba57 and 01dc81d), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
 | bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run too, and `--only bench,mutants` passes on the top at commit 1d86b41 with the new reset timing; no known misses. One survivor in the top's control draw, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
-| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed (finder-8) 24 slew pins and 3 capacitance pins at ss at antenna diodes, answered by commit 1ff61ec |
+| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own (specification, Clock tree); the release run's tree equals top-14's byte for byte. Sign-off `clocks` passes; flat insertion 5.535 ns and skew 0.699 ns at ss |
 | top routing and ECO | detailed route clean; the ECO stage (`flow/jet_trigger/eco*.tcl`) repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers pins whose diodes do not mend the antenna rule, adds diodes and routes each step in a session of its own |
