@@ -158,11 +158,11 @@ registers change at an ``axi_clk`` edge. The interface specification gives the e
 All paths from the synchronizer outputs are timed as ordinary synchronous paths: into data pins, into clear pins
 (recovery and removal), and on through the clear-to-output arcs of the registers that they reset to every register and
 port that samples those. OpenSTA leaves these arcs out by default, so both levels' constraints enable them. The flat
-timing reports them apart, at ss and ff. A path from a reset through one register's clear into the data input of
-another register that the same reset clears is false, because the second register is held by its own clear while the
-reset is asserted, and the top's constraints say so. That rests on the assertion reaching every clear pin before the
-next edge of its register's clock, which the flat timing checks at ss. Paths into registers of the other domain,
-registers without a reset, the macros and the ports stay timed. At the partition the path from ``rst_n`` through the last valid stage to
+timing reports them apart, at ss and ff. A path from a reset through one register's clear into the data input of another
+register that the same reset clears is false, because the second register is held by its own clear while the reset is
+asserted, and the top's constraints say so. That rests on the assertion reaching every clear pin before the next edge of
+its register's clock, which the flat timing checks at ss. Paths into registers of the other domain, registers without a
+reset, the macros and the ports stay timed. At the partition the path from ``rst_n`` through the last valid stage to
 ``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 
