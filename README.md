@@ -105,7 +105,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff; top: setup +0.106 ns at ss, hold +0.055 ns at ff (sign-off); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift | finder-6, top-20 |
+| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (sign-off); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift | finder-6, top-20, finder-10 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
