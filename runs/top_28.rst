@@ -36,3 +36,41 @@ The clock tree step's repair started from -3.303 ns on 437 endpoints (top-27: -9
 +0.014 ns. Global route started without overflow (5,156,866 um) and its repair reached +0.011 ns; after the antenna
 repair and the sizing that follows it the flow read -0.35 ns and +0.05 ns, with 23 nets over the antenna rule and
 slew misses of 0.01 ns at most. No congestion was reported.
+
+The ECO ran on fourteen threads; make restarted at the routed database, so every stage before it is the eight-thread
+result. Detailed routing ended with no violation. The ECO's repair left +0.115 ns in its own view and its last
+extraction read -0.04 ns and +0.05 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/jet_trigger.toml --record`` (so runs/signoff.csv holds this run's figures)::
+
+    fail setup/func/ss_100C_1v60: -0.1629 ns (at least 0), lane_valid[15] to u_input_stage.reference_sector$_DFF_PN0_/D
+    fail nets: 1 nets break an antenna rule: net4374 on met2 at _17684_/B (ratio 968.22, at most 400.00)
+    fail slew/func/ss_100C_1v60: 20 pins over; worst slew_buffer_16/A 1.227 ns (at most 0.6)
+    SIGNOFF FAIL jet_trigger (not signed off): 23 passed; failed: grid, ir, drc, lvs, slack, record; open: antenna, electrical
+
+Grid, IR, DRC, LVS and record failed only on the pending rows that top-24 had left for them, since nothing failed
+under them; those rows are gone. Hold is +0.057 ns at ff.
+
+The flat timing (``scripts/flat_timing.sh`` on this sign-off's outputs, four jobs) gave 146 passed and 3 failed:
+
+======================================  ========================================================  ======
+Item                                    Figure                                                    State
+======================================  ========================================================  ======
+reset_clear, setup at ss                +0.241 ns over 2,717 endpoints (func), 2,981 (mbist)      pass
+reset_clear, hold at ss and ff          +2.164 ns and +0.623 ns                                   pass
+reset_assertion                         841 clear pins, 6.933 ns to the next edge at least        pass
+collar_select, setup at ss              3.526 ns at least (latency RAM 0 addr0, estimate)         pass
+collar_select, hold at ff               0.501 ns at least (latency RAM 3 din0, estimate)          pass
+setup at ss, func and mbist             -0.411 ns, recovery of u_finder0/valid_stage[2]           FAIL
+skew at ss                              0.779 ns (captured_list 4.753 ns, u_finder3 5.533 ns)     FAIL
+SRAM margin in func                     1.124 ns at least (latency RAM 0 csb0, estimate)          pass
+======================================  ========================================================  ======
+
+``scripts/ir_split.py`` on both reports passed (VDD together 0.297%). The recovery miss is the core reset reaching partition 0's
+registers late from its last stage; its path has not been traced further yet. The reference_sector miss is top-24's,
+and so is the skew class. Not run on this
+layout before the record was written: the partition budget table, the scan shift simulation, the chain table, the
+hand-off views, the floorplan check and the flat timing's bad-input run.

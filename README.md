@@ -70,7 +70,15 @@ empty build folder. Its partition, built with the files of commit cbaec10, signs
 `SIGNOFF PASS jet_finder: 28 passed` (setup +0.154 ns on the reset's clear-arc path, hold +0.048 ns, no slew or
 capacitance pin over). Its top stopped at the floorplan, where the flow had written the new reset exceptions out empty
 after the scan swap (STA-0562); commit 059fa8f sets them once the tree is built, and the top was started again from
-synthesis with it. It had not ended when this was written, so no figure of the top is given here.
+synthesis with it, the ECO and what follows on fourteen threads. Its top, signed off with `--record`, gives `SIGNOFF
+FAIL jet_trigger` on one setup endpoint: -0.163 ns at ss from `lane_valid[15]` to the input stage's
+`reference_sector`. Grid, IR drop, DRC, LVS, the clock checks, equivalence, gate simulation, bench, mutants and
+coverage pass; 1 net over the antenna rule and 20 slew pins at ss stay open. The flat timing passes 146 items: the
+reset's clear-arc paths (+0.241 ns), the assertion premise (6.933 ns) and the collar select (3.526 ns against 1.0,
+an estimate) included. It fails setup by 0.411 ns on the recovery of one `u_finder0` register from the core reset's
+last stage, and skew at 0.779 ns. Each miss is in `signoff/pending` and in the run's record. The partition budgets,
+scan shift, chain table, hand-off views and floorplan check were not run on top-28 before these figures were
+written.
 
 | Item | State |
 |---|---|
@@ -114,12 +122,12 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
 | partition routing layers | met1 to met4 | met1 to met4 | finder-6 |
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes) | top-20 |
-| static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports) | finder-6, top-20 |
+| static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports); together 0.297% (VDD) in top-28 | finder-6, top-20, top-28 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists in 1,528 cycles; top chains up to 1,328 flops (*Jet-core cluster trigger: scan and BIST*) | top-20 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7; 0.730 ns at ss in top-24 (open, `signoff/pending`) | top-20, top-24 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7; 0.730 ns at ss in top-24 and 0.779 ns in top-28 (open, `signoff/pending`) | top-20, top-24, top-28 |
 | SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0`; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 2.591 ns at least at global route (readout RAM 1 `din0[24]`), not yet on a routed layout | top-20, top-27 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 50 pins in run top-24 (open, `signoff/pending`) | top-20, top-24 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 50 pins in run top-24, 1 net and 20 pins in top-28 (open, `signoff/pending`) | top-20, top-24, top-28 |
 
 ## Tools
 
