@@ -74,3 +74,8 @@ registers late from its last stage; its path has not been traced further yet. Th
 and so is the skew class. Not run on this
 layout before the record was written: the partition budget table, the scan shift simulation, the chain table, the
 hand-off views, the floorplan check and the flat timing's bad-input run.
+
+.. figure:: pictures/jet_trigger_top28_density.png
+
+   Cell density of top-28's final database (``make image LEVEL=jet_trigger REPORT_STAGE=6_final``, scaled down):
+   the input band at the west, the partition column, the merge band and the SRAM column.
