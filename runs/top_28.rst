@@ -71,9 +71,11 @@ SRAM margin in func                     1.124 ns at least (latency RAM 0 csb0, e
 
 ``scripts/ir_split.py`` on both reports passed (VDD together 0.297%). The recovery miss is the core reset reaching partition 0's
 registers late from its last stage; its path has not been traced further yet. The reference_sector miss is top-24's,
-and so is the skew class. Not run on this
-layout before the record was written: the partition budget table, the scan shift simulation, the chain table, the
-hand-off views, the floorplan check and the flat timing's bad-input run.
+and so is the skew class. ``make signoff`` then ran
+the partition's sign-off against the new record (``SIGNOFF PASS jet_finder: 29 passed``), the four-state simulation
+(pass) and the scan shift through both final netlists (``shift: 20 of 20 chains pass after 1528 cycles``, 16,443 scan
+flops, all on chains). Not finished before the record was written: the hand-off views and the floorplan check. Not
+run: the flat timing's bad-input run. The generated tables in ``doc/`` were not committed from this run.
 
 .. figure:: pictures/jet_trigger_top28_density.png
 
