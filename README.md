@@ -40,12 +40,12 @@ and left no GDS for DRC and LVS. Flat timing missed the skew limit by 30 ps (0.7
 floorplan check lost three top chains behind long repeater chains. Each miss is in `signoff/pending` and in the run's
 record.
 
-The commits after top-24 answer most of what it found, and no full run has used them yet: the ECO's sessions set the platform's
+The commits after top-24 answer most of what it found, and run top-28 below has them: the ECO's sessions set the platform's
 cells to avoid (b28ff7e); the sizing step finds a port's net through its driver, so the 22 port pins over the slew
 limit are no longer skipped (967c17a, run top-26); the `axi_clk` gates of each input band row hang on a buffer at the
 row's middle (3c32a1f, run top-25: 24 slew pins after the ECO against 50, no antenna net in the flow's check); and the
-floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). The flat skew and setup misses have no fix
-yet. Holding met1 out of the partition channels at global route did not help (run top-21).
+floorplan check follows a scan input through up to 64 repeaters (ae2aa0d). The flat skew and the setup miss at
+`reference_sector` have no fix yet. Holding met1 out of the partition channels at global route did not help (run top-21).
 
 The reset scheme changed after top-24 (commits c784655 to cf04034), and the release database does not have the change.
 In the release, an access to a `clk` register whose ready was already high as the core reset took effect completed
@@ -58,10 +58,8 @@ MBIST collar select is timed in mbist; the flat timing reports both apart (`rese
 from a reset through one cleared register into another that the same reset clears is taken as false, since the second
 is held by its clear, and the flat timing checks the premise (`reset_assertion`: the assertion at every clear pin
 before its register's next clock edge). The flat timing's bad-input run holds each new item against a damaged input
-(constraints without the clear arcs, the select held at 1, a delayed clear), but no layout has reached sign-off with
-these items yet, so neither the items nor their bad-input cases have run on one; on run top-27's global route,
-through the same code in a placement session, `reset_assertion` passed with 5.867 ns to spare and 22 clear-arc
-endpoints were left over the limit once the false paths were taken out. Run top-27 (finder-8),
+(constraints without the clear arcs, the select held at 1, a delayed clear); that run has not been made yet. Run
+top-27 (finder-8),
 the first with the change, found the clear of the latency buffer's write pointer to be the worst path (-0.86 ns after
 the tree) and ended its global route congested (-5.54 ns), so it was stopped; the pointer is now cleared at a clock
 edge (cf04034). Its partition missed the slew limit on 24 pins at diodes that came after the flow's sizing, which
