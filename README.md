@@ -58,7 +58,8 @@ MBIST collar select is timed in mbist; the flat timing reports both apart (`rese
 from a reset through one cleared register into another that the same reset clears is taken as false, since the second
 is held by its clear, and the flat timing checks the premise (`reset_assertion`: the assertion at every clear pin
 before its register's next clock edge). The flat timing's bad-input run holds each new item against a damaged input
-(constraints without the clear arcs, the select held at 1, a delayed clear); that run has not been made yet. Run
+(constraints without the clear arcs, the select held at 1, a delayed clear), and on top-28's sign-off outputs each
+damaged input failed its item, as did the four older cases. Run
 top-27 (finder-8),
 the first with the change, found the clear of the latency buffer's write pointer to be the worst path (-0.86 ns after
 the tree) and ended its global route congested (-5.54 ns), so it was stopped; the pointer is now cleared at a clock
