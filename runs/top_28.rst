@@ -74,7 +74,8 @@ registers late from its last stage; its path has not been traced further yet. Th
 and so is the skew class. ``make signoff`` then ran
 the partition's sign-off against the new record (``SIGNOFF PASS jet_finder: 29 passed``), the four-state simulation
 (pass) and the scan shift through both final netlists (``shift: 20 of 20 chains pass after 1528 cycles``, 16,443 scan
-flops, all on chains). Not finished before the record was written: the hand-off views and the floorplan check. The flat
+flops, all on chains). It wrote the hand-off views and passed the floorplan check at both levels (``jet_trigger: floorplan checks
+pass``). The flat
 timing's bad-input run (``scripts/flat_checks_bad_input.sh`` on this run's sign-off outputs) passed all seven cases::
 
     pass: the constraints without clear arcs fails reset_clear/setup/func/ss_100C_1v60

@@ -78,8 +78,9 @@ an estimate) included. It fails setup by 0.411 ns on the recovery of one `u_find
 last stage, and skew at 0.779 ns. Each miss is in `signoff/pending` and in the run's record. The scan shift passes
 on top-28's netlists (20 of 20 chains in 1,528 cycles, 16,443 flops, longest chain 1,328) and so does the four-state
 simulation; the partition's sign-off inside `make signoff` gave `SIGNOFF PASS jet_finder: 29 passed` against the new
-record. The hand-off views and the floorplan check had not ended when these figures were written, and the
-generated tables (SRAM slack, partition budgets, chains) in `doc/` still come from the release run.
+record. `make signoff` also wrote the hand-off views and passed the floorplan check at both levels on top-28. The
+generated tables (SRAM slack, partition budgets, chains) in `doc/` and release 1.0's views still come from the
+release run.
 
 | Item | State |
 |---|---|
