@@ -43,6 +43,7 @@ module jet_accept_queue (
   logic [8:0] last_base;
   logic [8:0] reserved;
   logic [6:0] outstanding;
+  logic [6:0] outstanding_kept;
 
   // accept register at the pin
   always_ff @(posedge clk or negedge reset_n) begin
@@ -137,14 +138,17 @@ module jet_accept_queue (
     end
   end
 
-  // crossings taken and not yet sent
+  // Crossings taken and not yet sent. The last beat comes from ro_ready at the pin, so it only selects between two
+  // counts computed without it.
+  assign outstanding_kept = outstanding + {6'b0, accept_taken};
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       outstanding <= '0;
     end else if (mbist_start) begin
       outstanding <= {6'b0, readout_kept} - {6'b0, last_beat};
     end else begin
-      outstanding <= outstanding + {6'b0, accept_taken} - {6'b0, last_beat};
+      outstanding <= last_beat ? outstanding_kept - 7'd1 : outstanding_kept;
     end
   end
 

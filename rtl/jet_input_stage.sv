@@ -23,7 +23,8 @@ module jet_input_stage
   logic [PHI_COLUMNS*CROSSING_BITS-1:0] lane_crossing_q;
   logic [PHI_COLUMNS-1:0] first_valid;
   logic lower_valid;
-  logic lane_lower_valid;
+  logic [2*PHI_COLUMNS-1:1] node_valid;
+  logic [2*PHI_COLUMNS-1:1] node_sector;
   logic lane_reference_sector;
   logic reference_sector;
   logic [CROSSING_BITS-1:0] reference_crossing;
@@ -42,15 +43,18 @@ module jet_input_stage
     lane_crossing_q <= lane_crossing;
   end
 
-  // sector of the lowest valid lane at the ports
-  always_comb begin
-    lane_lower_valid = 1'b0;
-    lane_reference_sector = 1'b0;
-    for (int lane = 0; lane < PHI_COLUMNS; lane++) begin
-      lane_reference_sector = lane_reference_sector | (lane_valid[lane] & !lane_lower_valid & lane_sector[lane]);
-      lane_lower_valid = lane_lower_valid | lane_valid[lane];
-    end
+  // Sector of the lowest valid lane at the ports, picked by a tree of lane pairs. The lanes span the whole west edge,
+  // and as a priority chain lane 15 came through eight gates after its wire and missed setup (run top-28).
+  // Node n has the lower lanes in node 2n and the higher in node 2n+1, and lane k is leaf PHI_COLUMNS+k.
+  assign node_valid[2*PHI_COLUMNS-1:PHI_COLUMNS] = lane_valid;
+  assign node_sector[2*PHI_COLUMNS-1:PHI_COLUMNS] = lane_valid & lane_sector;
+
+  for (genvar node = 1; node < PHI_COLUMNS; node++) begin : g_sector_node
+    assign node_valid[node] = node_valid[2*node] | node_valid[2*node+1];
+    assign node_sector[node] = node_valid[2*node] ? node_sector[2*node] : node_sector[2*node+1];
   end
+
+  assign lane_reference_sector = node_sector[1];
 
   // The lane valids are held clear in reset, so the lanes change nothing while rst_n is low
   // and the first sample is taken at the edge after its release.
