@@ -83,20 +83,24 @@ foreach entry $late_clock_pins {
 }
 detailed_placement
 
-# A partition's own tree delay is the middle of the clock tree paths in its slow view.
-proc partition_latency {} {
+# A partition's own tree delay is the longest clock tree path in its slow view, with the constraints' late derate, which
+# the view does not carry. With the middle of the paths and no derate, the partitions' latest flops came 0.38 ns after
+# the top's latest in flat timing and set the skew (run top-28: 0.779 ns).
+set late_derate 1.05
+proc partition_latency {derate} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[string match *jet_finder* $file]} {
       set text [read [set channel [open $file]]]
       close $channel
-      regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> shortest
-      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest
-      return [expr {($shortest + $longest) / 2}]
+      if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest]} {
+        error "clock attach: no clock tree path in $file"
+      }
+      return [expr {$longest * $derate}]
     }
   }
   error "clock attach: no slow view of the partition"
 }
-set own_latency [partition_latency]
+set own_latency [partition_latency $late_derate]
 
 # Leaf groups: every net that clocks registers directly, with the mean arrival at its registers at ss, and every
 # partition clock pin, whose arrival counts the partition's own tree.
@@ -146,9 +150,10 @@ report_groups $groups "after the tree"
 
 # Leaf balancing. The spine gives every tap the same number of stages, but the leaf trees below the taps, the gates
 # and the partitions' own trees differ in depth. A group more than 0.15 ns earlier than the target gets a clock delay
-# cell ahead of its driver, chosen for its delay at ss into a leaf buffer, in up to three rounds. The target is the
+# cell ahead of its driver, chosen for its delay at ss into a leaf buffer, in up to four rounds. The target is the
 # latest group, held at 5.2 ns or below. Routing added about 0.5 ns to the tree's delay in run top-7, and 0.3 ns are
-# left for the partitions' spread and the difference between corners.
+# left for the partitions' spread and the difference between corners. A cell may pass the target by up to 0.1 ns,
+# because the smallest delay is 0.3 ns, and groups 0.15 to 0.3 ns early were otherwise left as they were (run top-28).
 set delay_cells {
   {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95}
   {sky130_fd_sc_hd__clkdlybuf4s25_1 0.64}
@@ -184,7 +189,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set cell ""
     foreach entry $delay_cells {
       lassign $entry name delay
-      if {$delay <= $shortfall} {
+      if {$delay <= $shortfall + 0.1} {
         set cell $name
         break
       }
