@@ -23,8 +23,8 @@ module jet_input_stage
   logic [PHI_COLUMNS*CROSSING_BITS-1:0] lane_crossing_q;
   logic [PHI_COLUMNS-1:0] first_valid;
   logic lower_valid;
-  logic [2*PHI_COLUMNS-1:1] node_valid;
-  logic [2*PHI_COLUMNS-1:1] node_sector;
+  (* keep *) logic [2*PHI_COLUMNS-1:1] node_valid;
+  (* keep *) logic [2*PHI_COLUMNS-1:1] node_sector;
   logic lane_reference_sector;
   logic reference_sector;
   logic [CROSSING_BITS-1:0] reference_crossing;
@@ -44,7 +44,8 @@ module jet_input_stage
   end
 
   // Sector of the lowest valid lane at the ports, picked by a tree of lane pairs. The lanes span the whole west edge,
-  // and as a priority chain lane 15 came through eight gates after its wire and missed setup (run top-28).
+  // and as a priority chain lane 15 came through eight gates after its wire and missed setup (run top-28). The nodes
+  // are kept, because synthesis otherwise maps the tree back into a chain of seven gates.
   // Node n has the lower lanes in node 2n and the higher in node 2n+1, and lane k is leaf PHI_COLUMNS+k.
   assign node_valid[2*PHI_COLUMNS-1:PHI_COLUMNS] = lane_valid;
   assign node_sector[2*PHI_COLUMNS-1:PHI_COLUMNS] = lane_valid & lane_sector;
