@@ -32,6 +32,59 @@ puts "eco: $buffered pins over the antenna rule buffered, $stripped diodes remov
 # A net that crosses the partition column finds no row and is left as routed: routed again alone on met3 to met5,
 # which cross no partition upright, such a net came out three times as long (run top-17). A port stays on its net, and
 # the repeater goes in on the driver's side.
+#
+# Where one of the two L-shaped paths from the driver to the loads crosses no partition, the repeaters go along that
+# path instead, one every 450 um that has a row beneath it. In run top-28 the AXI read data ran from registers in the
+# input band to north edge ports beyond the partition column, the single repeater stood at the corner of the path across
+# the column, and five of those repeaters' inputs were over the limit, at up to 1.23 ns. The path up the input band and
+# along the north channel has rows all the way.
+set ::partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "jet_finder"} {
+    set box [$inst getBBox]
+    lappend ::partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }]
+  }
+}
+
+proc crosses_partition {x1 y1 x2 y2} {
+  foreach box $::partition_boxes {
+    lassign $box west south east north
+    if {max($x1, $x2) > $west && min($x1, $x2) < $east && max($y1, $y2) > $south && min($y1, $y2) < $north} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeater sites at equal steps along a path of two legs, nearest the loads first. A site off the rows, as at a port on
+# the die edge, takes a row within 20 um, or is left out.
+proc repeater_sites {x1 y1 x2 y2 x3 y3} {
+  set first [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set length [expr {$first + abs($x3 - $x2) + abs($y3 - $y2)}]
+  set count [expr {max(1, int(ceil($length / 450.0)) - 1)}]
+  set sites {}
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$length * $index / ($count + 1)}]
+    if {$distance <= $first} {
+      set fraction [expr {$first > 0 ? $distance / $first : 0}]
+      set point [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+    } else {
+      set fraction [expr {($distance - $first) / ($length - $first)}]
+      set point [list [expr {$x2 + ($x3 - $x2) * $fraction}] [expr {$y2 + ($y3 - $y2) * $fraction}]]
+    }
+    foreach offset {{0 0} {0 -10} {0 10} {-10 0} {10 0} {0 -20} {0 20} {-20 0} {20 0}} {
+      set site [list [expr {[lindex $point 0] + [lindex $offset 0]}] [expr {[lindex $point 1] + [lindex $offset 1]}]]
+      if {[on_a_row {*}$site]} {
+        lappend sites $site
+        break
+      }
+    }
+  }
+  return $sites
+}
+
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slews [sta::redirect_string_end]
@@ -84,6 +137,38 @@ dict for {name net} $nets {
   lassign [centre_of_iterm $driver] driver_x driver_y
   set load_x [expr {$sum_x / $count}]
   set load_y [expr {$sum_y / $count}]
+
+  set sites {}
+  foreach corner [list [list $load_x $driver_y] [list $driver_x $load_y]] {
+    lassign $corner corner_x corner_y
+    if {![crosses_partition $driver_x $driver_y $corner_x $corner_y] &&
+        ![crosses_partition $corner_x $corner_y $load_x $load_y]} {
+      set sites [repeater_sites $driver_x $driver_y $corner_x $corner_y $load_x $load_y]
+      break
+    }
+  }
+  if {[llength $sites] > 0} {
+    puts [format "eco: %s repeated at %s, %d loads and %d ports" $name \
+      [join [lmap site $sites {format "(%.0f, %.0f)" {*}$site}]] [llength $loads] [llength $ports]]
+    incr stripped [strip_diodes $net]
+    set site [lindex $sites 0]
+    if {[llength $ports] > 0} {
+      set feed [add_driver_buffer sky130_fd_sc_hd__buf_8 slew_buffer_$split $net {*}$site]
+    } else {
+      set output [add_buffer sky130_fd_sc_hd__buf_8 slew_buffer_$split $net {*}$site]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set feed $net
+    }
+    for {set index 1} {$index < [llength $sites]} {incr index} {
+      set feed [add_driver_buffer sky130_fd_sc_hd__buf_8 slew_buffer_${split}_$index $feed {*}[lindex $sites $index]]
+    }
+    incr split
+    continue
+  }
+
   set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
   set step_x [expr {$load_x >= $driver_x ? 1 : -1}]
   set step_y [expr {$load_y >= $driver_y ? 1 : -1}]
