@@ -64,14 +64,17 @@ reset_clear, hold at ss and ff          +2.164 ns and +0.623 ns                 
 reset_assertion                         841 clear pins, 6.933 ns to the next edge at least        pass
 collar_select, setup at ss              3.526 ns at least (latency RAM 0 addr0, estimate)         pass
 collar_select, hold at ff               0.501 ns at least (latency RAM 3 din0, estimate)          pass
-setup at ss, func and mbist             -0.411 ns, recovery of u_finder0/valid_stage[2]           FAIL
+setup at ss, func and mbist             -0.411 ns, lane_valid[15] to reference_sector             FAIL
 skew at ss                              0.779 ns (captured_list 4.753 ns, u_finder3 5.533 ns)     FAIL
 SRAM margin in func                     1.124 ns at least (latency RAM 0 csb0, estimate)          pass
 ======================================  ========================================================  ======
 
-``scripts/ir_split.py`` on both reports passed (VDD together 0.297%). The recovery miss is the core reset reaching partition 0's
-registers late from its last stage; its path has not been traced further yet. The reference_sector miss is top-24's,
-and so is the skew class. ``make signoff`` then ran
+``scripts/ir_split.py`` on both reports passed (VDD together 0.297%). The two setup misses of the flat timing are
+``lane_valid[15]`` into ``u_input_stage.reference_sector`` (-0.411 ns, the endpoint that sign-off misses by 0.163 ns)
+and ``ro_ready`` into ``u_control.u_accept_queue.outstanding[6]`` (-0.015 ns). The recovery paths from the core
+reset's last stage into ``u_finder0`` lead the report but pass (+6.708 ns). The flat timing counts the input delay
+from the mean clock arrival over the port registers of both levels, which is later than the top's own, so input paths
+read worse than in sign-off. The reference_sector miss is top-24's, and so is the skew class. ``make signoff`` then ran
 the partition's sign-off against the new record (``SIGNOFF PASS jet_finder: 29 passed``), the four-state simulation
 (pass) and the scan shift through both final netlists (``shift: 20 of 20 chains pass after 1528 cycles``, 16,443 scan
 flops, all on chains). It wrote the hand-off views and passed the floorplan check at both levels (``jet_trigger: floorplan checks

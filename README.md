@@ -74,8 +74,8 @@ FAIL jet_trigger` on one setup endpoint: -0.163 ns at ss from `lane_valid[15]` t
 `reference_sector`. Grid, IR drop, DRC, LVS, the clock checks, equivalence, gate simulation, bench, mutants and
 coverage pass; 1 net over the antenna rule and 20 slew pins at ss stay open. The flat timing passes 146 items: the
 reset's clear-arc paths (+0.241 ns), the assertion premise (6.933 ns) and the collar select (3.526 ns against 1.0,
-an estimate) included. It fails setup by 0.411 ns on the recovery of one `u_finder0` register from the core reset's
-last stage, and skew at 0.779 ns. Each miss is in `signoff/pending` and in the run's record. The scan shift passes
+an estimate) included. It fails setup by 0.411 ns at the same `reference_sector` endpoint and by 0.015 ns from `ro_ready` into
+the accept queue's outstanding count, and skew at 0.779 ns. Each miss is in `signoff/pending` and in the run's record. The scan shift passes
 on top-28's netlists (20 of 20 chains in 1,528 cycles, 16,443 flops, longest chain 1,328) and so does the four-state
 simulation; the partition's sign-off inside `make signoff` gave `SIGNOFF PASS jet_finder: 29 passed` against the new
 record. `make signoff` also wrote the hand-off views and passed the floorplan check at both levels on top-28. The
