@@ -29,6 +29,8 @@ module jet_mbist (
   logic handing_over;
   logic running;
   logic flushing;
+  logic handover_end;
+  logic flush_end;
   logic [1:0] wait_count;
   logic [2:0] element;
   logic step;
@@ -80,7 +82,6 @@ module jet_mbist (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
-      select <= 1'b0;
       handing_over <= 1'b0;
       running <= 1'b0;
       flushing <= 1'b0;
@@ -97,7 +98,6 @@ module jet_mbist (
     end else if (handing_over) begin
       if (wait_count == 2'd0) begin
         handing_over <= 1'b0;
-        select <= 1'b1;
         running <= 1'b1;
         element <= '0;
         step <= 1'b0;
@@ -125,11 +125,26 @@ module jet_mbist (
       if (wait_count == 2'd0) begin
         flushing <= 1'b0;
         busy <= 1'b0;
-        select <= 1'b0;
         done <= 1'b1;
       end else begin
         wait_count <= wait_count - 2'd1;
       end
+    end
+  end
+
+  // The collar select is cleared at a clock edge. Its clear would otherwise start paths from the core reset's
+  // assertion through the collar muxes of all six macros, about 318 loads along the SRAM column (run top-29: -0.64 ns
+  // into readout RAM 1's din0).
+  assign handover_end = !start & handing_over & (wait_count == 2'd0);
+  assign flush_end = !start & !handing_over & !running & flushing & (wait_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select <= 1'b0;
+    end else if (handover_end) begin
+      select <= 1'b1;
+    end else if (flush_end) begin
+      select <= 1'b0;
     end
   end
 
