@@ -116,7 +116,7 @@ kit's Liberty at ss and ff and the kit's wire resistance and capacitance.
 3  medium    Hold at ff on the grid fan-out into the partitions (0.205    The shared trunk of case 1. Hold is repaired in the flow at    flat hold at ff
              ns in run top-9) loses the OCV credit and the balancing      ff with the tree in its final form.
              remainder on the launch side.
-4  low       With no delay cell under 0.30 ns, a group can be left up     None. The remainder is within the 300 ps rule for most         sign-off port register skew
-             to 0.29 ns early, and most port registers (the lanes) sit    groups, and the sign-off check measures it.                    (``clocks``)
-             in one column.
+4  low       With no delay cell under 0.30 ns, a group can be left up     A cell may pass the target by up to 0.1 ns, so a group is      sign-off port register skew
+             to 0.29 ns early, and most port registers (the lanes) sit    left at most 0.2 ns early (run top-30). The sign-off check     (``clocks``), flat skew check
+             in one column.                                               measures the rest.
 =  ========  ===========================================================  =============================================================  =====================================

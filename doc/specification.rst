@@ -162,7 +162,9 @@ timing reports them apart, at ss and ff. A path from a reset through one registe
 register that the same reset clears is false, because the second register is held by its own clear while the reset is
 asserted, and the top's constraints say so. That rests on the assertion reaching every clear pin before the next edge of
 its register's clock, which the flat timing checks at ss. Paths into registers of the other domain, registers without a
-reset, the macros and the ports stay timed. At the partition the path from ``rst_n`` through the last valid stage to
+reset, the macros and the ports stay timed. Two registers whose outputs run the length of the SRAM column, the
+latency buffer's write pointer and the MBIST collar select, are cleared at the first ``clk`` edge of the core reset
+instead, because paths from the assertion through their clears took most of a cycle into the macros. At the partition the path from ``rst_n`` through the last valid stage to
 ``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 
@@ -335,9 +337,10 @@ SRAM clock pins
 Leaf balancing
   The leaves differ because the tap trees, the gates and the partitions' own trees differ in depth. After the tree is
   built, every net that clocks registers directly is a leaf group, and each partition pin is a group whose arrival
-  counts the partition's own tree. The target is the latest group, at most 5.2 ns, and is fixed before the first
-  round. A group more than 0.15 ns earlier than the target gets the largest clock delay cell whose delay at ss does
-  not exceed its shortfall (``clkdlybuf4s50``, ``s25``, ``s15`` or ``clkbuf_2``, about 0.95, 0.64, 0.50 and 0.30 ns
+  counts the partition's own tree at its longest clock tree path in the slow view, with the 5% late derate that the
+  view does not carry. The target is the latest group, at most 5.2 ns, and is fixed before the first round. A group
+  more than 0.15 ns earlier than the target gets the largest clock delay cell whose delay at ss exceeds its shortfall
+  by no more than 0.1 ns (``clkdlybuf4s50``, ``s25``, ``s15`` or ``clkbuf_2``, about 0.95, 0.64, 0.50 and 0.30 ns
   into a leaf buffer) ahead of its driver, in up to four rounds. A group later than the target is left as it is and
   reported. No leaf net drives both registers and a gate or buffer, so a delay never counts twice.
 
@@ -364,8 +367,8 @@ Latency budget
   5.48 ns at ss and between 1.75 and 2.03 ns at ff.
 
   The limit is 6.0 ns. Routing added about 0.5 ns to the tree in run top-7, which leaves about 0.3 ns. The skew limit of
-  0.7 ns covers the groups' spread after balancing (0.3 ns), the spread inside each group and inside the partition
-  (0.16 ns), and routing.
+  0.7 ns covers the groups' spread after balancing (0.25 ns), the spread inside each group and inside the partition
+  (0.17 ns), and routing.
 
 A read capture register may be clocked earlier than its macro only by as much as its half-cycle slack allows.
 
