@@ -35,7 +35,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # test modes
-set collar_select [get_pins {u_control.u_mbist.select$*/Q}]
+set collar_select [get_pins {u_control.u_*_ram*.mbist_select$*/Q}]
 if {$functional} {
   # the clock mux passes clk and the divider gate obeys its enable
   set_case_analysis 0 [get_ports test_mode]

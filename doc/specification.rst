@@ -102,8 +102,9 @@ Instances                    Macro                                  Use         
 The macros register their inputs on the rising edge, write at the falling edge and give read data after the falling
 edge. Each read port feeds a capture register beside the macro with no logic between, because the read path has only the
 half cycle after the falling edge. Every macro sits behind a wrapper that holds its collar: the muxes that select the
-macro's inputs from the function or from the MBIST controller, the capture registers, which both read, and the MBIST
-compare of both ports with its own registers. The kit's Liberty for these macros is typical only, so their timing
+macro's inputs from the function or from the MBIST controller, the register that selects between them, the capture
+registers, which both read, and the MBIST compare of both ports with its own registers. The controller sets and
+clears the six select registers together, so that each select drives only its own macro's muxes. The kit's Liberty for these macros is typical only, so their timing
 carries a 10% derate and every figure that rests on them is an estimate.
 
 The latency buffer keeps each list for 512 cycles. A sector history of 512 bits, written beside each entry, gives the
@@ -162,9 +163,9 @@ timing reports them apart, at ss and ff. A path from a reset through one registe
 register that the same reset clears is false, because the second register is held by its own clear while the reset is
 asserted, and the top's constraints say so. That rests on the assertion reaching every clear pin before the next edge of
 its register's clock, which the flat timing checks at ss. Paths into registers of the other domain, registers without a
-reset, the macros and the ports stay timed. Two registers whose outputs run the length of the SRAM column, the
-latency buffer's write pointer and the MBIST collar select, are cleared at the first ``clk`` edge of the core reset
-instead, because paths from the assertion through their clears took most of a cycle into the macros. At the partition the path from ``rst_n`` through the last valid stage to
+reset, the macros and the ports stay timed. The latency buffer's write pointer and the collars' select registers are
+cleared at the first ``clk`` edge of the core reset instead, because paths from the assertion through their clears
+took most of a cycle into the macros. At the partition the path from ``rst_n`` through the last valid stage to
 ``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 
@@ -187,10 +188,10 @@ mbist  0              0            as func, with the MBIST controller driving th
 shift  1              1            ``scan_clk`` on every register, synchronizers bypassed
 =====  =============  ===========  ==========================================================
 
-The mbist mode is timed as the functional mode with the collar select left free, so the controller's paths into the
-collars, the function's and the select's own paths through the collar muxes into the macros are all timed. The select
-switches at speed at both ends of a test, and the next edge writes the macros through the side just chosen, so the
-flat timing holds its paths to the macro margin of 1.0 ns at ss, like the function's. The shift mode times the scan chains at 20 MHz.
+The mbist mode is timed as the functional mode with the collar selects left free, so the controller's paths into the
+collars, the function's and the selects' own paths through the collar muxes into the macros are all timed. The selects
+switch at speed at both ends of a test, and the next edge writes the macros through the side just chosen, so the
+flat timing holds their paths to the macro margin of 1.0 ns at ss, like the function's. The shift mode times the scan chains at 20 MHz.
 
 A lockup latch drives only the scan data input of the first flop after a change of clock domain, which a low
 ``scan_en`` deselects. The scan flops' Liberty checks setup at that input whatever the scan enable, so in func and

@@ -57,7 +57,8 @@ module jet_control (
 
   logic test_start;
   logic test_busy;
-  logic test_select;
+  logic test_select_set;
+  logic test_select_clear;
   logic test_finish;
   logic test_read;
   logic test_write;
@@ -164,7 +165,8 @@ module jet_control (
     .collar_error(collar_error),
     .start(test_start),
     .busy(test_busy),
-    .select(test_select),
+    .select_set(test_select_set),
+    .select_clear(test_select_clear),
     .finish(test_finish),
     .test_read(test_read),
     .test_write(test_write),
@@ -274,7 +276,9 @@ module jet_control (
   // latency buffer macros, bits 32j+31:32j of an entry in macro j
   jet_sram_512x32 u_latency_ram0 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(latency_write_enable),
     .write_address(write_pointer),
     .write_data(entry_data[31:0]),
@@ -292,7 +296,9 @@ module jet_control (
 
   jet_sram_512x32 u_latency_ram1 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(latency_write_enable),
     .write_address(write_pointer),
     .write_data(entry_data[63:32]),
@@ -310,7 +316,9 @@ module jet_control (
 
   jet_sram_512x32 u_latency_ram2 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(latency_write_enable),
     .write_address(write_pointer),
     .write_data(entry_data[95:64]),
@@ -328,7 +336,9 @@ module jet_control (
 
   jet_sram_512x32 u_latency_ram3 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(latency_write_enable),
     .write_address(write_pointer),
     .write_data(entry_data[127:96]),
@@ -347,7 +357,9 @@ module jet_control (
   // readout fifo macros, word bits 31:0 and 63:32
   jet_sram_256x32 u_readout_ram0 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(fifo_write_enable),
     .write_address(fifo_write_address),
     .write_data(fifo_write_data[31:0]),
@@ -365,7 +377,9 @@ module jet_control (
 
   jet_sram_256x32 u_readout_ram1 (
     .clk(clk),
-    .mbist_select(test_select),
+    .reset_n(core_reset_n),
+    .mbist_select_set(test_select_set),
+    .mbist_select_clear(test_select_clear),
     .write_enable(fifo_write_enable),
     .write_address(fifo_write_address),
     .write_data(fifo_write_data[63:32]),

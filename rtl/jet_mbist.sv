@@ -6,7 +6,8 @@ module jet_mbist (
   input  logic [5:0] collar_error,
   output logic start,
   output logic busy,
-  output logic select,
+  output logic select_set,
+  output logic select_clear,
   output logic finish,
   output logic test_read,
   output logic test_write,
@@ -29,8 +30,6 @@ module jet_mbist (
   logic handing_over;
   logic running;
   logic flushing;
-  logic handover_end;
-  logic flush_end;
   logic [1:0] wait_count;
   logic [2:0] element;
   logic step;
@@ -132,21 +131,10 @@ module jet_mbist (
     end
   end
 
-  // The collar select is cleared at a clock edge. Its clear would otherwise start paths from the core reset's
-  // assertion through the collar muxes of all six macros, about 318 loads along the SRAM column (run top-29: -0.64 ns
-  // into readout RAM 1's din0).
-  assign handover_end = !start & handing_over & (wait_count == 2'd0);
-  assign flush_end = !start & !handing_over & !running & flushing & (wait_count == 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      select <= 1'b0;
-    end else if (handover_end) begin
-      select <= 1'b1;
-    end else if (flush_end) begin
-      select <= 1'b0;
-    end
-  end
+  // Each collar holds its own select register and takes these two, so that no register drives the muxes of all six
+  // macros along the SRAM column.
+  assign select_set = !start & handing_over & (wait_count == 2'd0);
+  assign select_clear = !start & !handing_over & !running & flushing & (wait_count == 2'd0);
 
   assign finish = flushing & (wait_count == 2'd0);
 

@@ -1,6 +1,8 @@
 module jet_sram_256x32 (
   input  logic clk,
-  input  logic mbist_select,
+  input  logic reset_n,
+  input  logic mbist_select_set,
+  input  logic mbist_select_clear,
   input  logic write_enable,
   input  logic [7:0] write_address,
   input  logic [31:0] write_data,
@@ -17,6 +19,7 @@ module jet_sram_256x32 (
 );
 
   logic mbist_in_range;
+  logic mbist_select;
   logic port0_select_n;
   logic port0_write_n;
   logic [7:0] port0_address;
@@ -34,6 +37,20 @@ module jet_sram_256x32 (
 
   // The test sweeps 512 addresses, so the upper half deselects this macro.
   assign mbist_in_range = !mbist_address[8];
+
+  // The select sits beside the collar's muxes. One select for all six collars drove about 318 loads along the SRAM
+  // column, and its paths into readout RAM 1 missed by 0.49 ns after repair in run top-30. It is cleared at a clock
+  // edge, because a clear from the reset's assertion would start paths through the muxes into the macro. The register
+  // is kept, since synthesis otherwise merges the six equal selects into one.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mbist_select <= 1'b0;
+    end else if (mbist_select_set) begin
+      mbist_select <= 1'b1;
+    end else if (mbist_select_clear) begin
+      mbist_select <= 1'b0;
+    end
+  end
 
   // input mux, function or mbist
   assign port0_select_n = mbist_select ? !((mbist_read | mbist_write) & mbist_in_range) : !write_enable;

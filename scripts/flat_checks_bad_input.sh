@@ -115,7 +115,7 @@ report["figures"]["ir_drop_pct"] = max(1.5, report["figures"]["ir_drop_pct"])
 json.dump(report, open(sys.argv[2], "w"))
 EOF
 
-# constraints without the clear arcs, and with the collar select held at 1 in mbist
+# constraints without the clear arcs, and with the collar selects held at 1 in mbist
 sed 's/^set ::sta_preset_clear_arcs_enabled 1$/set ::sta_preset_clear_arcs_enabled 0/' constraints/jet_trigger.sdc \
   > $out/without_clear_arcs.sdc
 sed 's/^if {$mode eq "func"} {$/if {$mode eq "mbist"} { set_case_analysis 1 $collar_select }\n&/' \
@@ -182,7 +182,7 @@ judge "the partition SPEF with scaled resistances" "setup/func/$corner" lower $o
 judge "the delay chain on u_finder3's clock pin" "skew/$corner" higher $out/clean.log $out/clock.log
 judge "the delay chain on a macro's select" "sram/u_control.u_latency_ram2.u_macro/csb0" lower $out/clean.log $out/sram.log
 judge "the constraints without clear arcs" "reset_clear/setup/func/$corner" lower $out/clean.log $out/clear_arcs.log
-judge "the collar select held at 1" "collar_select/setup/u_control.u_latency_ram0.u_macro/$corner" lower $out/clean.log \
+judge "the collar selects held at 1" "collar_select/setup/u_control.u_latency_ram0.u_macro/$corner" lower $out/clean.log \
   $out/select.log
 judge "the delay chain on a counter's clear" "reset_assertion/func/$corner" lower $out/clean.log $out/reset.log
 judge "the partition report with a 1.5% drop" "ir/partition/VDD" higher $out/ir_clean.log $out/ir_damaged.log

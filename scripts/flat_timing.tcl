@@ -226,10 +226,10 @@ if {$mode in {func mbist} && $::env(FLAT_ROLE) eq "slow"} {
   }
 }
 
-# The collar select switches at speed at both ends of a test. Its paths through the collar muxes into the macros are
+# The collar selects switch at speed at both ends of a test. Their paths through the collar muxes into the macros are
 # held to the macro margin of 1.0 ns at the slow corner.
 if {$mode eq "mbist"} {
-  set select [get_cells -quiet {u_control.u_mbist.select$*}]
+  set select [get_cells -quiet {u_control.u_*_ram*.mbist_select$*}]
   foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
     set macro_name [get_full_name $macro]
     set inputs [get_pins -of_objects $macro -filter "direction == input"]
@@ -252,7 +252,7 @@ if {$mode eq "mbist"} {
         }
       }
       if {$worst eq ""} {
-        verdict collar_select/$check/$macro_name/$corner 0 "no path from the collar select into the macro is timed"
+        verdict collar_select/$check/$macro_name/$corner 0 "no path from a collar select into the macro is timed"
       } else {
         verdict collar_select/$check/$macro_name/$corner [expr {$worst >= $limit}] \
           "$endpoints pins, worst slack [ns $worst] ns (estimate) at $worst_pin, limit $limit"
