@@ -1,0 +1,47 @@
+top-31: a select register in each collar
+========================================
+
+The top from synthesis, fourteen threads, with the files of commit 51fe372: top-30's, with each SRAM collar holding
+its own select register, kept apart in synthesis (six ``mbist_select`` registers in the netlist). The partition is
+finder-10's. The run was in its ECO when this record was written, and its sign-off is still to come.
+
+Clock tree and global route
+---------------------------
+
+::
+
+    clock attach: balancing round 3, 103 delay cells, 579 leaf groups from 5.001 ns (...g_mask\[2\].u_mask_gate.gated_clk) to 5.270 ns (clock_branch_u_finder3_net)
+    clock attach: 1035 clock delay cells, target 5.200 ns
+
+Global route ended without overflow, and without the congestion that top-30's antenna step left in the channel between
+latency RAMs 1 and 2. The flow read -0.45 ns of setup and -0.35 ns of hold there. The hold miss is a scan shift path
+between two capture registers of latency RAM 2 on different taps of the SRAM column, whose clocks differed by 1.6 ns
+with global route parasitics: the capture side passes the tap ``sram_row1_0``, whose legs took 0.69 and 0.60 ns, and
+a ``clkdlybuf4s50`` of 1.15 ns, where the balancing at clock tree synthesis counted 0.95 ns. Hold is repaired in the
+ECO.
+
+Detailed route and the routed database
+--------------------------------------
+
+Detailed route ended clean after 22 passes in 22 minutes. On the routed database with its extracted parasitics (the
+flow's constraints, in which the collar selects are free as in mbist)::
+
+    u_control.u_accept_queue.outstanding[6]$_DFF_PN0_/D   15.95   16.47   -0.52 (VIOLATED)
+    u_input_stage.reference_sector$_DFF_PN0_/D            16.071  14.629   1.442 (MET)
+    u_control.u_latency_ram0.u_macro/addr1[8]            16.728  11.101   5.628 (MET)   least path from a collar select
+
+==========================================  ==================  ==================  ==================
+Routed, before the ECO, at ss               top-28              top-29              top-31
+==========================================  ==================  ==================  ==================
+setup (flow's report)                       -0.41 ns            -0.64 ns            -0.58 ns
+total negative slack                        -3.61 ns            -13.23 ns           -5.61 ns
+hold (flow's report)                        -0.02 ns            +0.03 ns            -0.45 ns
+pins over the slew limit                    47                  68                  41
+``reference_sector``                        -0.415 ns           +1.437 ns           +1.442 ns
+least path through a collar select          \-                  -0.643 ns           +5.628 ns
+==========================================  ==================  ==================  ==================
+
+The worst path into the outstanding count is no longer the one from ``ro_ready``. It starts at the AXI reset's
+register and runs through the clear of ``start_request`` into the count's incrementer, whose carry passes six
+``ha_1`` cells (2.7 ns). The worst ``axi_clk`` endpoint is ``s_axi_rdata[0]`` at -0.58 ns. Both are the kind of path
+that the ECO's repair closed in top-28.

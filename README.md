@@ -55,7 +55,7 @@ Since top-28 the top has changed in five places, none of them yet in a signed-of
 * the readout's last beat is a final select into the outstanding count (1e58a62);
 * the clock balancing counts each partition at its longest clock tree path with the late derate, and a delay cell may
   pass the target by 0.1 ns (6cc4823), which left every leaf group within 0.27 ns at clock tree synthesis in top-29
-  and top-30, against 0.30 ns and partitions 0.38 ns late in top-28;
+  to top-31, against 0.30 ns in top-28, whose partitions then came 0.38 ns after the top's latest flop in flat timing;
 * the ECO's slew repeaters go along an L-shaped path that avoids the partitions (8014bab), which took top-28's
   repaired database from 12 pins over the slew limit to 5 at its sizing step;
 * each SRAM collar holds its own select register, set and cleared by the MBIST controller at a clock edge (13839c6,
@@ -63,8 +63,11 @@ Since top-28 the top has changed in five places, none of them yet in a signed-of
   the select cleared at a clock edge, congested the channel between latency RAMs 1 and 2 and missed on the select's
   own paths. Both were stopped in their ECO, and their records say why.
 
-Run top-31 carries all five, with the files of commit 51fe372 and finder-10's partition; it had not reached sign-off
-when this was written.
+Run top-31 carries all five, with the files of commit 51fe372 and finder-10's partition. Its global route had no
+overflow and its detailed route ended clean (22 passes). On its routed database before the ECO, `reference_sector`
+has +1.442 ns and every path from a collar select at least 5.628 ns, and the flow reads -0.58 ns of setup, -0.45 ns
+of hold and 41 slew pins, against -0.41 ns, -0.02 ns and 47 for top-28 at the same point. Its ECO was running when
+this was written, and it has not been signed off (`runs/top_31.rst`).
 
 | Item | State |
 |---|---|
