@@ -45,3 +45,31 @@ The worst path into the outstanding count is no longer the one from ``ro_ready``
 register and runs through the clear of ``start_request`` into the count's incrementer, whose carry passes six
 ``ha_1`` cells (2.7 ns). The worst ``axi_clk`` endpoint is ``s_axi_rdata[0]`` at -0.58 ns. Both are the kind of path
 that the ECO's repair closed in top-28.
+
+ECO
+---
+
+The repair session ended at +0.013 ns in its own view (``ro_data[26]``) and +0.052 ns of hold, and its route ended
+clean after 22 passes. Extracted again, the repaired database read -0.32 ns of setup, a total of -0.55 ns, +0.05 ns of
+hold and 65 slew pins (top-28 at the same step: -0.09 ns, -0.11 ns, +0.05 ns and 51). The four endpoints left are
+``ro_data`` ports, and the worst runs from the core reset's last stage through the clear of the output queue's
+``head[0]`` and the readout mux to the pin::
+
+    5.819 v u_reset_control.core_delay_n[1]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_2)
+    8.869 v u_control.u_output_queue.head[0]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+    12.568 ^ ro_data[26] (out)
+    -5.000   12.246   output external delay
+    -0.322   slack (VIOLATED)
+
+The path is real: if the clear reached ``head`` before an edge and ``ro_valid``'s clear came after it, the receiver
+would take a valid beat with another word's data. ``ro_valid`` is cleared with the reset, so a ``head`` cleared at the
+next ``clk`` edge instead, as the write pointer and the collar selects are, would take the path out without changing
+what the receiver sees. That change is not made yet.
+
+The sizing step's new repeaters took the AXI read data, ``axi_phase`` and four scan outputs up the input band and
+along the north channel, and three candidate outputs along the east strip::
+
+    eco: s_axi_rdata[9] repeated at (760, 2890) (401, 2871) (401, 2483), 0 loads and 1 ports
+    eco: 26 nets over the slew limit split by a repeater, 2 left as routed
+
+Its route ended clean. The antenna step was running when this record was written.

@@ -66,8 +66,10 @@ Since top-28 the top has changed in five places, none of them yet in a signed-of
 Run top-31 carries all five, with the files of commit 51fe372 and finder-10's partition. Its global route had no
 overflow and its detailed route ended clean (22 passes). On its routed database before the ECO, `reference_sector`
 has +1.442 ns and every path from a collar select at least 5.628 ns, and the flow reads -0.58 ns of setup, -0.45 ns
-of hold and 41 slew pins, against -0.41 ns, -0.02 ns and 47 for top-28 at the same point. Its ECO was running when
-this was written, and it has not been signed off (`runs/top_31.rst`).
+of hold and 41 slew pins, against -0.41 ns, -0.02 ns and 47 for top-28 at the same point. After the ECO's repair it
+read -0.32 ns on four `ro_data` ports, the worst from the core reset through the clear of the output queue's `head`
+(top-28: -0.09 ns at that step), with hold met. Its ECO's antenna step was running when this was written, and it has
+not been signed off (`runs/top_31.rst`).
 
 | Item | State |
 |---|---|
