@@ -163,9 +163,10 @@ timing reports them apart, at ss and ff. A path from a reset through one registe
 register that the same reset clears is false, because the second register is held by its own clear while the reset is
 asserted, and the top's constraints say so. That rests on the assertion reaching every clear pin before the next edge of
 its register's clock, which the flat timing checks at ss. Paths into registers of the other domain, registers without a
-reset, the macros and the ports stay timed. The latency buffer's write pointer and the collars' select registers are
-cleared at the first ``clk`` edge of the core reset instead, because paths from the assertion through their clears
-took most of a cycle into the macros. At the partition the path from ``rst_n`` through the last valid stage to
+reset, the macros and the ports stay timed. The latency buffer's write pointer, the collars' select registers and the
+readout queue's head are cleared at the first ``clk`` edge of the core reset instead, because paths from the
+assertion through their clears took most of a cycle into the macros or to the ``ro_data`` pins. ``ro_valid`` falls
+with the reset itself, so the head's later clear changes nothing that a receiver takes. At the partition the path from ``rst_n`` through the last valid stage to
 ``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 

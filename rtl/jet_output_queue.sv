@@ -80,13 +80,22 @@ module jet_output_queue (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      head <= '0;
       count <= '0;
       ro_valid <= 1'b0;
     end else begin
-      head <= head + {1'b0, pop};
       count <= count_next;
       ro_valid <= count_next != 3'd0;
+    end
+  end
+
+  // The head is cleared at a clock edge. Its clear would otherwise start paths from the core reset's assertion
+  // through the readout mux to the ro_data pins (run top-31: -0.32 ns after the ECO's repair), while ro_valid falls
+  // with the reset itself.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= '0;
+    end else begin
+      head <= head + {1'b0, pop};
     end
   end
 
