@@ -64,7 +64,7 @@ hold and 65 slew pins (top-28 at the same step: -0.09 ns, -0.11 ns, +0.05 ns and
 The path is real: if the clear reached ``head`` before an edge and ``ro_valid``'s clear came after it, the receiver
 would take a valid beat with another word's data. ``ro_valid`` is cleared with the reset, so a ``head`` cleared at the
 next ``clk`` edge instead, as the write pointer and the collar selects are, would take the path out without changing
-what the receiver sees. That change is not made yet.
+what the receiver sees. Commit c3c33d6 makes that change after this run, so top-31 does not have it.
 
 The sizing step's new repeaters took the AXI read data, ``axi_phase`` and four scan outputs up the input band and
 along the north channel, and three candidate outputs along the east strip::
