@@ -48,7 +48,7 @@ same `reference_sector` endpoint and by 0.015 ns from `ro_ready` into the accept
 floorplan check at both levels pass on top-28. The generated tables (SRAM slack, partition budgets, chains) in `doc/`
 and release 1.0's views still come from the release run.
 
-Since top-28 the top has changed in five places, none of them yet in a signed-off run:
+Since top-28 the top has changed in six places, none of them yet in a signed-off run:
 
 * the grid's sector is picked by a kept tree of lane pairs (commits 1e58a62, 19b22c8), which read +1.437 ns on
   top-29's routed database, where top-28 read -0.415 ns;
@@ -61,9 +61,11 @@ Since top-28 the top has changed in five places, none of them yet in a signed-of
 * each SRAM collar holds its own select register, set and cleared by the MBIST controller at a clock edge (13839c6,
   51fe372). Run top-29 found the one select's clear from the reset missing by 0.64 ns into the macros; run top-30, with
   the select cleared at a clock edge, congested the channel between latency RAMs 1 and 2 and missed on the select's
-  own paths. Both were stopped in their ECO, and their records say why.
+  own paths. Both were stopped in their ECO, and their records say why;
+* the readout queue's head is cleared at a clock edge (c3c33d6), after top-31's repaired database showed the path
+  from the core reset through its clear to `ro_data` as the worst.
 
-Run top-31 carries all five, with the files of commit 51fe372 and finder-10's partition. Its global route had no
+Run top-31 carries the first five, with the files of commit 51fe372 and finder-10's partition. Its global route had no
 overflow and its detailed route ended clean (22 passes). On its routed database before the ECO, `reference_sector`
 has +1.442 ns and every path from a collar select at least 5.628 ns, and the flow reads -0.58 ns of setup, -0.45 ns
 of hold and 41 slew pins, against -0.41 ns, -0.02 ns and 47 for top-28 at the same point. After the ECO's repair it
@@ -74,8 +76,8 @@ not been signed off (`runs/top_31.rst`).
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
-| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
-| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6 and 51fe372; no known misses. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
+| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372, c3c33d6), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
+| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372 and c3c33d6; no known misses. The draw at c3c33d6 has one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
 | partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells (specification, Clock tree). Sign-off `clocks` passes in the release and top-28; flat skew 0.699 ns in the release and 0.779 ns in top-28 at ss against 0.7; the balancing changed after top-28 (commit 6cc4823) and has not reached flat timing |
