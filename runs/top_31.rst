@@ -3,7 +3,7 @@ top-31: a select register in each collar
 
 The top from synthesis, fourteen threads, with the files of commit 51fe372: top-30's, with each SRAM collar holding
 its own select register, kept apart in synthesis (six ``mbist_select`` registers in the netlist). The partition is
-finder-10's. The run was in its ECO when this record was written, and its sign-off is still to come.
+finder-10's. The ECO, the finish and the sign-off ran to the end.
 
 Clock tree and global route
 ---------------------------
@@ -72,4 +72,58 @@ along the north channel, and three candidate outputs along the east strip::
     eco: s_axi_rdata[9] repeated at (760, 2890) (401, 2871) (401, 2483), 0 loads and 1 ports
     eco: 26 nets over the slew limit split by a repeater, 2 left as routed
 
-Its route ended clean. The antenna step was running when this record was written.
+Its route ended clean, and so did the antenna step's: the flow's check found no net over the rule. The flow's last
+report read -0.49 ns, hold -0.00 ns, 13 slew pins and 3 capacitance pins.
+
+Sign-off
+--------
+
+``signoff run signoff/jet_trigger.toml --record``, with the partition's sign-off outputs of finder-10::
+
+    SIGNOFF FAIL jet_trigger (not signed off): 25 passed; failed: antenna, clocks, levels; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+========================================  ==========================  ==========================
+Sign-off item                             top-28                      top-31
+========================================  ==========================  ==========================
+setup at ss                               -0.163 ns, sector register  -0.362 ns, ``ro_data[26]``
+hold at ff                                +0.057 ns                   +0.049 ns
+nets over the antenna rule                1                           0
+slew pins at ss / capacitance pins        20 / 0                      13 / 3
+clock slew at tt                          pass                        6 pins, 160.89 ps (150)
+DRC, LVS, IR, grid, equivalence, bench    pass                        pass
+cell area                                 454,640 um2                 458,670 um2
+========================================  ==========================  ==========================
+
+The antenna check fails only on its pending row, which names a net that this layout no longer breaks. ``levels``
+fails because the partition's sign-off outputs are finder-10's, older than the top's RTL changes; ``make signoff``
+runs the partition's sign-off again. The setup miss is the readout head's clear (five ``ro_data`` ports, -0.714 ns in
+all), which commit c3c33d6 takes out. The clock slew miss is at ``u_reset_control.axi_retimed_n`` and five other
+clock pins at tt. The capacitance misses are SRAM read data outputs (latency RAM 2 ``dout0[11]`` at 37.47 fF against
+27.56 fF), and the worst slew pin is an antenna buffer's input (0.866 ns). The record of figures was written to this
+run's own folder and not committed, since top-28's stays the reference.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on this run's sign-off outputs: 143 passed, 6 failed.
+
+========================================  ==========================  ==========================
+Item                                      top-28                      top-31
+========================================  ==========================  ==========================
+setup at ss, func and mbist               -0.411 ns                   -0.224 ns, ``ro_data[26]``
+hold at ff                                pass                        +0.049 ns
+insertion at ss                           5.533 ns                    6.533 ns (FAIL)
+skew at ss / ff                           0.779 / 0.3 ns              1.622 / 0.607 ns
+``collar_select`` setup / hold            3.526 / 0.501 ns            5.643 / 0.173 ns
+``reset_clear`` setup                     +0.241 ns                   -0.224 ns (the head's path)
+``reset_assertion``                       6.933 ns                    7.057 ns
+SRAM margin in func (estimate)            1.124 ns                    2.187 ns
+========================================  ==========================  ==========================
+
+Every partition register lies between 5.117 and 5.470 ns at ss, and the top's between 4.943 and 6.533 ns. The latest
+are the port 0 capture registers of latency RAM 2, on the leaf group that global route had already shown late: the tap
+``sram_row1_0`` and a ``clkdlybuf4s50`` that the balancing at clock tree synthesis counted at 0.95 ns. The cause of that
+group is one delay cell chosen on placement parasitics for a leg that routing made longer, and the flow's own
+balancing did not see it again after the tree. Re-balancing
+the leaves on the routed parasitics in the ECO, or a delay cell chosen with a margin for the SRAM column's legs, is the
+next step.

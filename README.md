@@ -65,13 +65,18 @@ Since top-28 the top has changed in six places, none of them yet in a signed-off
 * the readout queue's head is cleared at a clock edge (c3c33d6), after top-31's repaired database showed the path
   from the core reset through its clear to `ro_data` as the worst.
 
-Run top-31 carries the first five, with the files of commit 51fe372 and finder-10's partition. Its global route had no
-overflow and its detailed route ended clean (22 passes). On its routed database before the ECO, `reference_sector`
-has +1.442 ns and every path from a collar select at least 5.628 ns, and the flow reads -0.58 ns of setup, -0.45 ns
-of hold and 41 slew pins, against -0.41 ns, -0.02 ns and 47 for top-28 at the same point. After the ECO's repair it
-read -0.32 ns on four `ro_data` ports, the worst from the core reset through the clear of the output queue's `head`
-(top-28: -0.09 ns at that step), with hold met. Its ECO's antenna step was running when this was written, and it has
-not been signed off (`runs/top_31.rst`).
+Run top-31 carries the first five, with the files of commit 51fe372 and finder-10's partition, and was taken to GDS
+and signed off with `--record` (the record stays in its build folder). Its global route had no overflow and its
+detailed route ended clean. `SIGNOFF FAIL jet_trigger (not signed off): 25 passed; failed: antenna, clocks, levels;
+open: slack, electrical`. No net breaks the antenna rule (the check fails only on top-28's pending row), and DRC, LVS,
+IR drop, equivalence, gate simulation, bench, mutants and coverage pass. Setup misses by 0.362 ns on five `ro_data`
+ports, from the core reset through the clear of the readout queue's head, which commit c3c33d6 takes out; hold is
++0.049 ns. 13 slew pins at ss, 3 SRAM read data pins over their capacitance limit and 6 clock pins over the clock slew
+limit at tt stay open, and `levels` fails because the partition's sign-off outputs predate the top's RTL changes. The
+flat timing passes 143 items (`reference_sector` met, collar selects 5.643 ns, SRAM margins 2.187 ns at least, hold
++0.049 ns at ff) and fails 6: setup -0.224 ns on the same head path, and insertion 6.533 ns and skew 1.622 ns at ss,
+both at latency RAM 2's port 0 capture registers behind a delay cell that the balancing chose on placement parasitics.
+Top-28 stays the best whole run for the clock. Each miss is in `signoff/pending` and in `runs/top_31.rst`.
 
 | Item | State |
 |---|---|
@@ -82,8 +87,8 @@ not been signed off (`runs/top_31.rst`).
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells (specification, Clock tree). Sign-off `clocks` passes in the release and top-28; flat skew 0.699 ns in the release and 0.779 ns in top-28 at ss against 0.7; the balancing changed after top-28 (commit 6cc4823) and has not reached flat timing |
 | top routing and ECO | detailed route clean in the release and top-28; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, puts repeaters on long nets along a path that avoids the partitions, buffers pins whose diodes do not mend the antenna rule, adds diodes and routes each step in a session of its own |
-| top sign-off | release: `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins; the rest pass |
-| flat timing, SRAM slack, partition budgets, IR split | top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns at ss, skew 0.779 ns); `reset_clear` +0.241 ns, `reset_assertion` 6.933 ns and `collar_select` 3.526 ns pass, every SRAM pin group over 1.0 ns (least 1.124 ns, estimates), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, hold met at ss and ff in every mode, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
+| top sign-off | release: `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins; the rest pass. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, no antenna net, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins, `levels` on the partition outputs' age; DRC, LVS and IR pass |
+| flat timing, SRAM slack, partition budgets, IR split | top-31: 143 passed, 6 failed (setup -0.224 ns at ss on the readout head's clear; insertion 6.533 ns and skew 1.622 ns at one SRAM capture group); `collar_select` 5.643 ns, SRAM least 2.187 ns (estimates). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns at ss, skew 0.779 ns); `reset_clear` +0.241 ns, `reset_assertion` 6.933 ns, `collar_select` 3.526 ns, SRAM least 1.124 ns, IR together 0.297%. Release run: all pass (flat setup +0.031 ns, hold met at ss and ff in every mode, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
 | scan shift, four-state simulation, floorplan check | pass on the release run and on top-28: 20 chains in 1,528 cycles; no control output unknown after reset; floorplan, pins, layers and chains as specified |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), and from top-28 in its build folder |
 | open items | listed in `signoff/pending` with their figures |
@@ -106,7 +111,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.411 ns in top-28 (open) | finder-6, top-20, finder-10, top-28 |
+| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28, -0.362 ns and +0.049 ns in top-31 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.411 ns in top-28 and -0.224 ns in top-31 (open) | finder-6, top-20, finder-10, top-28, top-31 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
@@ -117,10 +122,10 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes) | top-20 |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports); together 0.297% (VDD) in top-28 | finder-6, top-20, top-28 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists in 1,528 cycles; top chains up to 1,328 flops (*Jet-core cluster trigger: scan and BIST*) | top-20 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass); 2.6 ns at ss in top-7; 0.730 ns at ss in top-24 and 0.779 ns in top-28 (open, `signoff/pending`) | top-20, top-24, top-28 |
-| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28 (estimate) | top-20, top-28 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass, release); 0.779 ns at ss in top-28; 6.533 ns and 1.622 ns at ss in top-31 at one SRAM capture group (open, `signoff/pending`) | top-20, top-28, top-31 |
+| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28; with a select in each collar, 5.643 ns in top-31, whose least SRAM margin is 2.187 ns (estimates) | top-20, top-28, top-31 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 50 pins in run top-24, 1 net and 20 pins in top-28 (open, `signoff/pending`) | top-20, top-24, top-28 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31 (open, `signoff/pending`) | top-20, top-28, top-31 |
 
 ## Tools
 
