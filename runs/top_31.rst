@@ -127,3 +127,9 @@ group is one delay cell chosen on placement parasitics for a leg that routing ma
 balancing did not see it again after the tree. Re-balancing
 the leaves on the routed parasitics in the ECO, or a delay cell chosen with a margin for the SRAM column's legs, is the
 next step.
+
+.. figure:: pictures/jet_trigger_top31_density.png
+
+   Cell density of top-31's final database (``make image LEVEL=jet_trigger REPORT_STAGE=6_final``, scaled down): the
+   input band at the west, the partition column, the merge band and the SRAM column, with latency RAM 0 at the south.
+   The scan shift, the four-state simulation and the hand-off views were not run on this layout.
