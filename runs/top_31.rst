@@ -132,4 +132,6 @@ next step.
 
    Cell density of top-31's final database (``make image LEVEL=jet_trigger REPORT_STAGE=6_final``, scaled down): the
    input band at the west, the partition column, the merge band and the SRAM column, with latency RAM 0 at the south.
-   The scan shift, the four-state simulation and the hand-off views were not run on this layout.
+   The scan shift through both final netlists passes (``shift: 20 of 20 chains pass after 1529 cycles``, chain 19
+   the longest at 1,329 flops), and so does the four-state simulation at commit 51fe372. The hand-off views and the
+   flat timing's bad-input run were not made from this layout.
