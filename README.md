@@ -76,7 +76,8 @@ limit at tt stay open, and `levels` fails because the partition's sign-off outpu
 flat timing passes 143 items (`reference_sector` met, collar selects 5.643 ns, SRAM margins 2.187 ns at least, hold
 +0.049 ns at ff) and fails 6: setup -0.224 ns on the same head path, and insertion 6.533 ns and skew 1.622 ns at ss,
 both at latency RAM 2's port 0 capture registers behind a delay cell that the balancing chose on placement parasitics.
-Top-28 stays the best whole run for the clock. Each miss is in `signoff/pending` and in `runs/top_31.rst`.
+The scan shift passes on its netlists (20 of 20 chains in 1,529 cycles). Top-28 stays the best whole run for the
+clock. Each miss is in `signoff/pending` and in `runs/top_31.rst`.
 
 | Item | State |
 |---|---|
