@@ -35,6 +35,7 @@ global_route -start_incremental
 set ::eco_edited_nets {}
 source [file join [file dirname [info script]] eco_edit.tcl]
 if {$::env(ECO_STEP) eq "repair"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
   source [file join [file dirname [info script]] eco_reset.tcl]
 
   # The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement.
