@@ -47,10 +47,17 @@ if {$::env(ECO_STEP) eq "repair"} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
+  # The clock is balanced again on the parasitics of the repair's routes, which the repair step could only estimate.
+  # A group that loses delay here launches earlier, so hold is repaired again after any change.
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  if {$repeated + $split + $removed + $resized > 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+
   # Repair sizes the buffers that it adds for nets that have no parasitics yet, and in top-10 it put clkbuf_1 on
   # 600 um wires (3.0 ns of slew at ss). Once those wires are routed and extracted, the driver of each net that is over
   # its slew or capacitance limit is sized up in place instead, so that no net is made that has no parasitics.
-  # Clock nets keep their cells, since the tree is balanced as built.
+  # Clock nets are left to eco_clock.tcl.
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set violations [sta::redirect_string_end]

@@ -52,6 +52,76 @@ proc clock_spread {label own_latency} {
   return $means
 }
 
+# Slew on the spine. A leg between clock buffers whose far end passes 0.55 ns of slew at ss gets a clkbuf_16 halfway
+# between its driver and its loads, and the leaf balancing below takes the stage back out of the groups behind it. In
+# top-31 the input band's hub for the top row drove its 1,080 um leg at 0.657 ns of slew at the two branch buffers.
+set leg_limit 0.55
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  set leg 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_diode $load]} {
+      continue
+    }
+    if {![is_buffer $load]} {
+      set leg 0
+      break
+    }
+    lappend loads $iterm
+    set pin [get_pins [string map {[ \[ ] \]} "[$load getName]/[[$iterm getMTerm] getName]"]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {!$leg || [llength $loads] == 0 || $worst <= $leg_limit} {
+    continue
+  }
+  lassign [location_of $driver] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [centre_of_iterm $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set middle_x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set middle_y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  set site ""
+  foreach offset {{0 0} {0 -10} {0 10} {-10 0} {10 0} {0 -20} {0 20} {-20 0} {20 0}} {
+    set x [expr {$middle_x + [lindex $offset 0]}]
+    set y [expr {$middle_y + [lindex $offset 1]}]
+    if {[on_a_row $x $y]} {
+      set site [list $x $y]
+      break
+    }
+  }
+  if {$site eq ""} {
+    puts "eco: clock leg [$net getName] at [format %.3f $worst] ns of slew has no row halfway and is left as routed"
+    continue
+  }
+  strip_diodes $net
+  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 clock_leg_$::env(ECO_STEP)_$repeated $net {*}$site]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "eco: clock leg [$net getName] at [format %.3f $worst] ns of slew repeated at\
+    ([format %.0f [lindex $site 0]], [format %.0f [lindex $site 1]])"
+  incr repeated
+}
+
 # Slew at the leaves. The signoff limit on clock pins is 150 ps at tt, which is about 0.24 ns at ss (run top-31: 0.265
 # ns at ss and 0.161 ns at tt on one leaf). A leaf net whose worst clock pin passes 0.22 ns at ss is cut at the largest
 # gap in its sinks' distances from the driver, and the far sinks get a clkbuf_16 of their own beside the driver. In
@@ -94,7 +164,7 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     puts "eco: clock net $net_name at [format %.3f $worst] ns of slew has one sink and is left as it is"
     continue
   }
-  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 clock_leaf_split_$split $net $driver_x $driver_y]
+  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 clock_split_$::env(ECO_STEP)_$split $net $driver_x $driver_y]
   $output setSigType CLOCK
   foreach entry [lrange $sinks $cut end] {
     set iterm [lindex $entry 1]
@@ -102,7 +172,7 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     $iterm connect $output
   }
   puts "eco: clock net $net_name at [format %.3f $worst] ns of slew, [expr {[llength $sinks] - $cut}] of\
-    [llength $sinks] sinks from [format %.0f [lindex $sinks $cut 0]] um away moved to clock_leaf_split_$split"
+    [llength $sinks] sinks from [format %.0f [lindex $sinks $cut 0]] um away moved to clock_split_$::env(ECO_STEP)_$split"
   incr split
 }
 
@@ -220,6 +290,6 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
   puts "eco: clock group $net_name [format %.3f $lateness] ns late, [format %.3f [lindex $best 0]] ns taken out\
     ([join $changes {, }])"
 }
-puts "eco: $split clock leaves split, $removed clock delay cells removed and $resized made smaller, target\
+puts "eco: $repeated clock legs repeated, $split clock leaves split, $removed clock delay cells removed and $resized made smaller, target\
   [format %.3f $target] ns"
 clock_spread "after balancing" $own_latency
