@@ -66,10 +66,11 @@ route: cts
 	$(call stage_recipe,route,$(orfs) do-route,$(results)/5_route.odb,cts)
 
 # A level with an ECO script repairs its routed database on extracted parasitics, sizes up the drivers that are still
-# over their limits once the repair's own nets are routed and extracted, then repairs antennas, and writes the result
-# as 5_route.odb, from the route stage's 5_3_fillcell.odb, so the ECO can run again on the same input. Each step is a
-# session of its own: the parasitics are extracted apart from any route, and the diodes are routed in a session that
-# has not routed before.
+# over their limits once the repair's own nets are routed and extracted, then repairs antennas, and sizes and repairs
+# antennas once more, since the antenna buffers load their nets' drivers (run top-31 left the input of one at 0.87 ns
+# of slew at ss). It writes the result as 5_route.odb, from the route stage's 5_3_fillcell.odb, so the ECO can run
+# again on the same input. Each step is a session of its own: the parasitics are extracted apart from any route, and
+# the diodes are routed in a session that has not routed before.
 eco_script = $(wildcard flow/$(LEVEL)/eco.tcl)
 eco_session = ECO_DATABASE=$(3) ECO_OUTPUT=$(4) ECO_STEP=$(5) $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/$(1).tcl \
 	  RUN_LOG_NAME_STEM=5_4_$(2)
@@ -86,8 +87,11 @@ eco_command = rm -f $(results)/eco_access_instances.txt && \
 	  $(call eco_routed_session,eco,eco_repair,5_3_fillcell,5_4_eco_repair,repair) && \
 	  $(call eco_session,eco_parasitics,eco_parasitics_2,5_4_eco_repair) && \
 	  $(call eco_routed_session,eco,eco_resize,5_4_eco_repair,5_4_eco_resize,resize) && \
-	  $(call eco_routed_session,eco_antennas,eco_antennas,5_4_eco_resize,5_route) && \
-	  ECO_REPORT=1 $(call eco_session,eco_parasitics,eco_parasitics_3,5_route)
+	  $(call eco_routed_session,eco_antennas,eco_antennas,5_4_eco_resize,5_4_eco_antennas) && \
+	  $(call eco_session,eco_parasitics,eco_parasitics_3,5_4_eco_antennas) && \
+	  $(call eco_routed_session,eco,eco_resize_2,5_4_eco_antennas,5_4_eco_resize_2,resize) && \
+	  $(call eco_routed_session,eco_antennas,eco_antennas_2,5_4_eco_resize_2,5_route) && \
+	  ECO_REPORT=1 $(call eco_session,eco_parasitics,eco_parasitics_4,5_route)
 eco: route
 	$(if $(eco_script),$(call stage_recipe,eco,$(eco_command),$(results)/5_route_slow.spef,route),@echo "$(LEVEL) eco: none")
 

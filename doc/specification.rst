@@ -295,7 +295,9 @@ Channels
   the rows within 15 um of a macro's top and bottom edge and 5 um of its sides are removed, so nothing is placed there
   and the channels carry wires only. The SRAM channels keep 30 um of rows in their middle for the capture registers
   and collars. The macros and partitions are placed by script from queries on their masters, with soft placement
-  blockages over the mouths of the SRAM channels.
+  blockages over the mouths of the SRAM channels. Each read capture register is fixed in the channel row nearest its
+  ``dout`` pin, centred under the pin, while global placement runs, and is released for legalization. A ``dout`` net
+  is then about 20 um long, well inside the macro's 27.56 fF output limit.
 
 Clock tree
 ----------
@@ -345,6 +347,15 @@ Leaf balancing
   by no more than 0.1 ns (``clkdlybuf4s50``, ``s25``, ``s15`` or ``clkbuf_2``, about 0.95, 0.64, 0.50 and 0.30 ns
   into a leaf buffer) ahead of its driver, in up to four rounds. A group later than the target is left as it is and
   reported. No leaf net drives both registers and a gate or buffer, so a delay never counts twice.
+
+Balancing on routed parasitics
+  The delay cells are chosen on placement parasitics, and a leg that routing takes round a macro makes its groups late.
+  The ECO therefore measures the tree again on the extracted routes at ss, in its repair step and again in its resize
+  step, and hold is repaired after any change. A leg between clock buffers whose far end passes 0.55 ns of slew gets
+  a ``clkbuf_16`` halfway. A leaf net with a clock pin over 0.22 ns of slew (about 150 ps at tt) is cut at the largest
+  gap in its sinks' distances from the driver, and the far sinks get a ``clkbuf_16`` beside the driver. The target is
+  0.2 ns after the median group. A group more than 0.1 ns after it has its own delay cells removed or made smaller,
+  by the choice whose saving comes nearest its lateness without passing it by more than 0.05 ns.
 
 Latency budget
   Arrivals at ss with the 5% late derate and placement parasitics, from the clk pin. The partition's own tree is the

@@ -50,7 +50,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   # The clock is balanced again on the parasitics of the repair's routes, which the repair step could only estimate.
   # A group that loses delay here launches earlier, so hold is repaired again after any change.
   source [file join [file dirname [info script]] eco_clock.tcl]
-  if {$repeated + $split + $removed + $resized > 0} {
+  if {$clock_legs + $clock_splits + $clock_removed + $clock_resized > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 

@@ -32,7 +32,7 @@ foreach inst $diodes {
 }
 
 # Antennas on the routed wires, with a margin, since a route that connects a diode can lengthen its net.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
 if {[repair_antennas -ratio_margin 10]} {
   route_changes {*}$route_args
@@ -69,7 +69,7 @@ if {[dict size $violations] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_antennas.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
   route_changes {*}$route_args
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

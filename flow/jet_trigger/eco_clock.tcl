@@ -37,6 +37,15 @@ proc clock_pins_by_net {own_latency} {
   return $arrivals
 }
 
+# The steps run in several sessions, so a new cell takes the first number free.
+proc free_name {prefix} {
+  set number 0
+  while {[[ord::get_db_block] findInst ${prefix}_$number] ne "NULL"} {
+    incr number
+  }
+  return ${prefix}_$number
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach entry $pins {
@@ -56,7 +65,7 @@ proc clock_spread {label own_latency} {
 # between its driver and its loads, and the leaf balancing below takes the stage back out of the groups behind it. In
 # top-31 the input band's hub for the top row drove its 1,080 um leg at 0.657 ns of slew at the two branch buffers.
 set leg_limit 0.55
-set repeated 0
+set clock_legs 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -111,7 +120,7 @@ foreach net [$block getNets] {
     continue
   }
   strip_diodes $net
-  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 clock_leg_$::env(ECO_STEP)_$repeated $net {*}$site]
+  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 [free_name clock_leg] $net {*}$site]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -119,7 +128,7 @@ foreach net [$block getNets] {
   }
   puts "eco: clock leg [$net getName] at [format %.3f $worst] ns of slew repeated at\
     ([format %.0f [lindex $site 0]], [format %.0f [lindex $site 1]])"
-  incr repeated
+  incr clock_legs
 }
 
 # Slew at the leaves. The signoff limit on clock pins is 150 ps at tt, which is about 0.24 ns at ss (run top-31: 0.265
@@ -127,7 +136,7 @@ foreach net [$block getNets] {
 # gap in its sinks' distances from the driver, and the far sinks get a clkbuf_16 of their own beside the driver. In
 # top-31 one axi_clk leaf reached two registers 380 um south of the other five.
 set slew_limit 0.22
-set split 0
+set clock_splits 0
 dict for {net_name pins} [clock_pins_by_net $own_latency] {
   set worst 0.0
   foreach entry $pins {
@@ -164,7 +173,8 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     puts "eco: clock net $net_name at [format %.3f $worst] ns of slew has one sink and is left as it is"
     continue
   }
-  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 clock_split_$::env(ECO_STEP)_$split $net $driver_x $driver_y]
+  set name [free_name clock_split]
+  set output [add_buffer sky130_fd_sc_hd__clkbuf_16 $name $net $driver_x $driver_y]
   $output setSigType CLOCK
   foreach entry [lrange $sinks $cut end] {
     set iterm [lindex $entry 1]
@@ -172,15 +182,15 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     $iterm connect $output
   }
   puts "eco: clock net $net_name at [format %.3f $worst] ns of slew, [expr {[llength $sinks] - $cut}] of\
-    [llength $sinks] sinks from [format %.0f [lindex $sinks $cut 0]] um away moved to clock_split_$::env(ECO_STEP)_$split"
-  incr split
+    [llength $sinks] sinks from [format %.0f [lindex $sinks $cut 0]] um away moved to $name"
+  incr clock_splits
 }
 
 # Leaf balancing again. The target is 0.2 ns after the median group, which in top-31 was the 95th percentile, with
-# 4.909 to 5.315 ns for all groups but the five late ones. A group more than 0.1 ns later has the delay cells that clock attach put
-# ahead of its driver taken out or made smaller, by the choice whose saving comes nearest its lateness without
-# passing it by more than 0.05 ns. A cell's delay after the change is scaled from its own measured delay by the ratio
-# of the nominal delays at ss into a leaf buffer.
+# 4.909 to 5.315 ns for all groups but the five late ones. A group more than 0.1 ns later has the delay cells that
+# clock attach put ahead of its driver taken out or made smaller, by the choice whose saving comes nearest its lateness
+# without passing it by more than 0.05 ns. A cell's delay after the change is scaled from its own measured delay by the
+# ratio of the nominal delays at ss into a leaf buffer.
 set means [clock_spread "before balancing" $own_latency]
 set target [expr {[lindex $means [expr {[llength $means] / 2}]] + 0.2}]
 set nominal {
@@ -194,8 +204,8 @@ proc arrival_at {inst pin} {
   return [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
 }
 
-set removed 0
-set resized 0
+set clock_removed 0
+set clock_resized 0
 dict for {net_name pins} [clock_pins_by_net $own_latency] {
   set lateness [expr {[mean_arrival $pins] - $target}]
   if {$lateness <= 0.1} {
@@ -260,12 +270,14 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     }
   }
 
-  set changes [lmap change [lindex $best 1] { concat [lindex $change 0] [[lindex $change 1] getName] [lindex $change 2] }]
+  set changes [lmap change [lindex $best 1] {
+    concat [lindex $change 0] [[lindex $change 1] getName] [lindex $change 2]
+  }]
   foreach change [lindex $best 1] {
     lassign $change action cell master
     if {$action eq "resize"} {
       replace_cell [get_cells [string map {[ \\[ ] \\]} [$cell getName]]] $master
-      incr resized
+      incr clock_resized
       continue
     }
     set input [[$cell findITerm A] getNet]
@@ -285,11 +297,11 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
     lappend ::eco_edited_nets [$input getName]
-    incr removed
+    incr clock_removed
   }
   puts "eco: clock group $net_name [format %.3f $lateness] ns late, [format %.3f [lindex $best 0]] ns taken out\
     ([join $changes {, }])"
 }
-puts "eco: $repeated clock legs repeated, $split clock leaves split, $removed clock delay cells removed and $resized made smaller, target\
-  [format %.3f $target] ns"
+puts "eco: $clock_legs clock legs repeated, $clock_splits clock leaves split, $clock_removed clock delay cells removed\
+  and $clock_resized made smaller, target [format %.3f $target] ns"
 clock_spread "after balancing" $own_latency

@@ -88,7 +88,13 @@ proc repeater_sites {x1 y1 x2 y2 x3 y3} {
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slews [sta::redirect_string_end]
+# Numbers go on from the repeaters of an earlier session.
 set split 0
+foreach inst [$block getInsts] {
+  if {[regexp {^slew_buffer_(\d+)} [$inst getName] -> number]} {
+    set split [expr {max($split, $number + 1)}]
+  }
+}
 set unsplit 0
 set nets [dict create]
 foreach line [split $slews "\n"] {
