@@ -346,7 +346,8 @@ Leaf balancing
   more than 0.15 ns earlier than the target gets the largest clock delay cell whose delay at ss exceeds its shortfall
   by no more than 0.1 ns (``clkdlybuf4s50``, ``s25``, ``s15`` or ``clkbuf_2``, about 0.95, 0.64, 0.50 and 0.30 ns
   into a leaf buffer) ahead of its driver, in up to four rounds. A group later than the target is left as it is and
-  reported. No leaf net drives both registers and a gate or buffer, so a delay never counts twice.
+  reported. Where the tree builder has hung a register on a net that also drives the next level of its tree, the
+  net's registers move behind the delay cell, which drives them alone, so a delay never counts twice.
 
 Balancing on routed parasitics
   The delay cells are chosen on placement parasitics, and a leg that routing takes round a macro makes its groups late.

@@ -198,32 +198,55 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
 
-    # The delay goes ahead of the net's driver, which delays only this group, since no leaf net drives a gate or a
-    # buffer as well as registers (clock_tree.tcl).
+    # The delay goes ahead of the net's driver, which delays only this group where the net clocks registers alone.
     set driver ""
     set branches 0
+    set registers {}
     foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] || \
-          [string match *clk*buf* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[string match *sdlclkp* $master] || [string match *clk*buf* $master]} {
         # the tree builder's dummy loads drive nothing
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             incr branches
           }
         }
+      } elseif {[[$iterm getInst] findITerm CLK] ne "NULL"} {
+        lappend registers $iterm
       }
     }
+    set name clock_delay_$inserted
+    incr inserted
+    incr changed
+
+    # The tree builder can hang a register on a net that also drives the next level of its tree, and in run top-32 one
+    # such register came 1.3 ns ahead of the target. The registers of such a net move behind the delay cell, which then
+    # drives them alone, and later rounds lengthen the chain ahead of it.
+    if {$branches > 0 && [llength $registers] == 0} {
+      puts "clock attach: [$net getName] drives clock cells and no register, and is left as it is"
+      continue
+    }
     if {$branches > 0} {
-      puts "clock attach: [$net getName] also drives clock cells and is left as it is"
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $registers {
+        lassign [centre_of [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $registers]
+      set output [add_delay_cell $cell $net $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts "clock attach: the $count registers of [$net getName], which also drives clock cells, moved behind $name"
       continue
     }
     set driver_inst [$driver getInst]
     set box [$driver_inst getBBox]
-    set name clock_delay_$inserted
-    incr inserted
-    incr changed
     set driven_pin ""
     foreach iterm [$driver_inst getITerms] {
       set pin_name [[$iterm getMTerm] getName]
