@@ -295,9 +295,7 @@ Channels
   the rows within 15 um of a macro's top and bottom edge and 5 um of its sides are removed, so nothing is placed there
   and the channels carry wires only. The SRAM channels keep 30 um of rows in their middle for the capture registers
   and collars. The macros and partitions are placed by script from queries on their masters, with soft placement
-  blockages over the mouths of the SRAM channels. Each read capture register is fixed in the channel row nearest its
-  ``dout`` pin, centred under the pin, while global placement runs, and is released for legalization. A ``dout`` net
-  is then about 20 um long, well inside the macro's 27.56 fF output limit.
+  blockages over the mouths of the SRAM channels.
 
 Clock tree
 ----------

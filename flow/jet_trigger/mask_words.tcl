@@ -81,5 +81,4 @@ for {set pair 0} {$pair < 8} {incr pair} {
   }
 }
 
-source [file join [file dirname [info script]] capture_registers.tcl]
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
