@@ -72,9 +72,26 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   set resized 0
+  set macro_buffers 0
   dict for {name net} $nets {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
+
+    # A macro's output cannot be sized up. In run top-31 three SRAM read data pins drove capture registers 125 to
+    # 140 um away, over the macro's 27.56 fF limit. Such a pin gets a buffer of its own in the channel row beside it,
+    # which is no collar logic and costs the read path about 0.2 ns of its 4 ns of slack.
+    if {[llength $driver] == 1 && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lassign [centre_of_iterm [sta::sta_to_db_pin $driver]] pin_x pin_y
+      foreach offset {-18 18 -24 24 -30 30} {
+        if {[on_a_row $pin_x [expr {$pin_y + $offset}]]} {
+          add_driver_buffer sky130_fd_sc_hd__buf_4 [free_name macro_output_buffer] [sta::sta_to_db_net $net] $pin_x \
+            [expr {$pin_y + $offset}]
+          incr macro_buffers
+          break
+        }
+      }
+      continue
+    }
     if {[llength $driver] != 1 || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
       continue
     }
@@ -100,7 +117,8 @@ if {$::env(ECO_STEP) eq "repair"} {
       incr resized
     }
   }
-  puts "eco: the drivers of $resized of [dict size $nets] nets over their limits sized up"
+  puts "eco: the drivers of $resized of [dict size $nets] nets over their limits sized up, $macro_buffers macro outputs\
+    buffered"
   source [file join [file dirname [info script]] eco_split.tcl]
 }
 

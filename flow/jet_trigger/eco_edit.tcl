@@ -32,10 +32,14 @@ proc centre_of_iterm {iterm} {
 
 # The net of a pin, port or net named in a timing report. get_nets finds no bus port's net by its name, so in run
 # top-24 the 16 scan_out and s_axi_rdata ports over the slew limit were skipped. A port's net is found through its
-# driver instead.
+# driver instead. A macro's bus pin is found only by its name as printed, and in run top-31 the three SRAM read data
+# pins over their capacitance limit were skipped.
 proc violator_net {name} {
   set escaped [string map {[ \\[ ] \\]} $name]
   set pin [get_pins -quiet $escaped]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet $name]
+  }
   if {[llength $pin] == 1} {
     return [get_nets -of_objects $pin]
   }
