@@ -47,12 +47,11 @@ if {$::env(ECO_STEP) eq "repair"} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
-  # The clock is balanced again on the parasitics of the repair's routes, which the repair step could only estimate.
-  # A group that loses delay here launches earlier, so hold is repaired again after any change.
+  # The clock is balanced again on the parasitics of the repair's routes, which the repair step could only estimate,
+  # and hold is repaired again. A group that loses delay here launches earlier, and on top-31's database the repair
+  # step's own routes, once extracted, left hold at -0.03 ns.
   source [file join [file dirname [info script]] eco_clock.tcl]
-  if {$clock_legs + $clock_splits + $clock_removed + $clock_resized > 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # Repair sizes the buffers that it adds for nets that have no parasitics yet, and in top-10 it put clkbuf_1 on
   # 600 um wires (3.0 ns of slew at ss). Once those wires are routed and extracted, the driver of each net that is over
