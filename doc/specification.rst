@@ -354,7 +354,8 @@ Balancing on routed parasitics
   a ``clkbuf_16`` halfway. A leaf net with a clock pin over 0.22 ns of slew (about 150 ps at tt) is cut at the largest
   gap in its sinks' distances from the driver, and the far sinks get a ``clkbuf_16`` beside the driver. The target is
   0.2 ns after the median group. A group more than 0.1 ns after it has its own delay cells removed or made smaller,
-  by the choice whose saving comes nearest its lateness without passing it by more than 0.05 ns.
+  by the choice whose saving comes nearest its lateness without passing it by more than 0.15 ns, so that it stays
+  after the median.
 
 Latency budget
   Arrivals at ss with the 5% late derate and placement parasitics, from the clk pin. The partition's own tree is the

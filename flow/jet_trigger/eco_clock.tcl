@@ -189,8 +189,9 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
 # Leaf balancing again. The target is 0.2 ns after the median group, which in top-31 was the 95th percentile, with
 # 4.909 to 5.315 ns for all groups but the five late ones. A group more than 0.1 ns later has the delay cells that
 # clock attach put ahead of its driver taken out or made smaller, by the choice whose saving comes nearest its lateness
-# without passing it by more than 0.05 ns. A cell's delay after the change is scaled from its own measured delay by the
-# ratio of the nominal delays at ss into a leaf buffer.
+# without passing it by more than 0.15 ns, which keeps the group after the median. The smallest saving can be 0.35 ns
+# (top-33: a group 0.22 ns late behind a clkbuf_2 of 0.37 ns and a clkdlybuf4s50 of 1.07 ns). A cell's delay after the
+# change is scaled from its own measured delay by the ratio of the nominal delays at ss into a leaf buffer.
 set means [clock_spread "before balancing" $own_latency]
 set target [expr {[lindex $means [expr {[llength $means] / 2}]] + 0.2}]
 set nominal {
@@ -265,7 +266,7 @@ dict for {net_name pins} [clock_pins_by_net $own_latency] {
   set best {0.0 {}}
   foreach choice $choices {
     set saving [lindex $choice 0]
-    if {$saving <= $lateness + 0.05 && abs($lateness - $saving) < abs($lateness - [lindex $best 0])} {
+    if {$saving <= $lateness + 0.15 && abs($lateness - $saving) < abs($lateness - [lindex $best 0])} {
       set best $choice
     }
   }
