@@ -48,9 +48,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
   # The clock is balanced again on the parasitics of the repair's routes, which the repair step could only estimate,
-  # and hold is repaired again. A group that loses delay here launches earlier, and on top-31's database the repair
-  # step's own routes, once extracted, left hold at -0.03 ns.
+  # and setup and hold are repaired again. A group that loses delay here launches earlier, and on top-31's database
+  # the repair step's own routes, once extracted, left hold at -0.03 ns.
   source [file join [file dirname [info script]] eco_clock.tcl]
+
+  # Setup is repaired again on the routes of the step before. In run top-33 the first sizing step's repeater on the
+  # core reset's fan-out drove a net round partition P2, and the path through the clear of the merge tree's list valid
+  # into the latency buffer's sector history missed by 0.80 ns once extracted, against -0.16 ns for the worst path
+  # before that step.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # Repair sizes the buffers that it adds for nets that have no parasitics yet, and in top-10 it put clkbuf_1 on

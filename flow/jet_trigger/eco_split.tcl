@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
     set split [expr {max($split, $number + 1)}]
   }
 }
+set first_split $split
 set unsplit 0
 set nets [dict create]
 foreach line [split $slews "\n"] {
@@ -223,4 +224,4 @@ dict for {name net} $nets {
   }
   incr split
 }
-puts "eco: $split nets over the slew limit split by a repeater, $unsplit left as routed"
+puts "eco: [expr {$split - $first_split}] nets over the slew limit split by a repeater, $unsplit left as routed"
