@@ -56,7 +56,10 @@ if {$::env(ECO_STEP) eq "repair"} {
   # core reset's fan-out drove a net round partition P2, and the path through the clear of the merge tree's list valid
   # into the latency buffer's sector history missed by 0.80 ns once extracted, against -0.16 ns for the worst path
   # before that step.
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  # Only sizing and pin swaps: in top-34 the buffering moves stopped on a net whose global route did not reach its
+  # pins (RSZ-0074).
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # Repair sizes the buffers that it adds for nets that have no parasitics yet, and in top-10 it put clkbuf_1 on

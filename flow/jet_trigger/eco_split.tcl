@@ -176,6 +176,48 @@ dict for {name net} $nets {
     continue
   }
 
+  # Loads across the partition column from the driver go behind a repeater at the column's far edge, level with the
+  # driver, so that the net crosses the column once and straight. In run top-33 the halfway point of such a net, a
+  # branch of the core reset with loads on both sides of P2, fell beside its driver west of the column, and the
+  # repeater there drove 0.31 pF round the partition, 0.97 ns to the next stage.
+  lassign [lindex $::partition_boxes 0] column_west
+  set column_east $column_west
+  foreach box $::partition_boxes {
+    set column_west [expr {min($column_west, [lindex $box 0])}]
+    set column_east [expr {max($column_east, [lindex $box 2])}]
+  }
+  set far {}
+  if {[llength $ports] == 0 && ($driver_x < $column_west || $driver_x > $column_east)} {
+    foreach iterm $loads {
+      set x [lindex [centre_of_iterm $iterm] 0]
+      if {($driver_x < $column_west && $x > $column_east) || ($driver_x > $column_east && $x < $column_west)} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {[llength $far] > 0} {
+    set edge_x [expr {$driver_x < $column_west ? $column_east + 16.0 : $column_west - 12.0}]
+    set place {}
+    foreach offset {0 -10 10 -20 20 -30 30} {
+      if {[on_a_row $edge_x [expr {$driver_y + $offset}]]} {
+        set place [list $edge_x [expr {$driver_y + $offset}]]
+        break
+      }
+    }
+    if {$place ne {}} {
+      puts [format "eco: %s crosses the partition column, %d of %d loads behind a repeater at (%.0f, %.0f)" $name \
+        [llength $far] [llength $loads] {*}$place]
+      incr stripped [strip_diodes $net]
+      set output [add_buffer sky130_fd_sc_hd__buf_8 slew_buffer_$split $net {*}$place]
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr split
+      continue
+    }
+  }
+
   set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
   set step_x [expr {$load_x >= $driver_x ? 1 : -1}]
   set step_y [expr {$load_y >= $driver_y ? 1 : -1}]
