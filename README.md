@@ -36,48 +36,47 @@ reset's assertion is timed on through the registers that it clears, and the coll
 timing reports both apart (`reset_clear`, `collar_select`) and checks the premise of the one exception that rests on
 the clears (`reset_assertion`). Its bad-input run holds each new item against a damaged input.
 
-The latest whole run is top-28 (partition finder-10), made by `make signoff` from an empty build folder with the files
-of commit cbaec10 for the partition and 059fa8f for the top. The open items quote its figures. The partition signs off
-with `--record`: `SIGNOFF PASS jet_finder: 28 passed`. The top gives `SIGNOFF FAIL jet_trigger` on one setup endpoint,
--0.163 ns at ss from `lane_valid[15]` to the input stage's `reference_sector`; grid, IR drop, DRC, LVS, the clock
-checks, equivalence, gate simulation, bench, mutants and coverage pass, and 1 net over the antenna rule and 20 slew
-pins at ss stay open. The flat timing passes 146 items, the reset's clear-arc paths (+0.241 ns), the assertion premise
-(6.933 ns) and the collar select (3.526 ns against 1.0, an estimate) among them. It fails setup by 0.411 ns at the
-same `reference_sector` endpoint and by 0.015 ns from `ro_ready` into the accept queue's outstanding count, and skew at
-0.779 ns. The scan shift (20 of 20 chains in 1,528 cycles), the four-state simulation, the hand-off views and the
-floorplan check at both levels pass on top-28. The generated tables (SRAM slack, partition budgets, chains) in `doc/`
-and release 1.0's views still come from the release run.
+The latest run taken to GDS and signed off is top-33, with the files of commit 8ed2efa up to routing and 1924427 for
+the ECO and the finish, and finder-10's partition, whose sign-off was run again at this RTL (`SIGNOFF PASS jet_finder:
+29 passed`). Its stages ran with `make route-jet_trigger` and `make finish-jet_trigger` in one build folder, from top-32's
+synthesis and floorplan, and its sign-off and scripts by hand in the order of `make signoff`.
+`SIGNOFF FAIL jet_trigger (not signed off): 26 passed; failed: clocks, levels; open: slack, electrical`. `clocks` and
+`levels` fail only on their pending rows, which are now gone: the clock slew at tt passes (114.9 ps at most), and the
+partition's outputs are of this RTL. No net breaks the antenna rule, and DRC, LVS, IR drop (0.288%), grid, equivalence,
+gate simulation, bench, mutants and coverage pass; hold is +0.052 ns at ff. Setup misses by 0.579 ns at ss on 59
+endpoints, all on one path family from the core reset's last stage through the clear of the merge tree's list valid
+into the latency buffer's sector history, behind an ECO repeater that drove 0.31 pF round partition P2; 4 slew pins at
+ss lie on the same reset fan-out. The flat timing passes 145 items and fails 4 (setup and `reset_clear` setup in func
+and mbist, on that path): insertion 5.480 ns and skew 0.584 ns at ss (0.220 ns at ff) are met across both levels, hold
++0.057 ns at ff, collar selects 5.543 ns, SRAM margins 1.318 ns at least (estimates), reset assertion 6.937 ns. The scan
+shift (20 of 20 chains in 1,529 cycles) and the four-state simulation pass on it. The hand-off views and the flat
+timing's bad-input run were not made from top-33. Each miss is in `signoff/pending` and in `runs/top_33.rst`.
 
-Since top-28 the top has changed in six places, none of them yet in a signed-off run:
+Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
+one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
+register and flat skew at 0.779 ns. The generated tables (SRAM slack, partition budgets, chains) in `doc/` and release
+1.0's views still come from the release run.
 
-* the grid's sector is picked by a kept tree of lane pairs (commits 1e58a62, 19b22c8), which read +1.437 ns on
-  top-29's routed database, where top-28 read -0.415 ns;
+Since top-28 the top has changed in these places:
+
+* the grid's sector is picked by a kept tree of lane pairs (commits 1e58a62, 19b22c8): met by 1.4 ns in top-29 to
+  top-33, where top-28 missed;
 * the readout's last beat is a final select into the outstanding count (1e58a62);
-* the clock balancing counts each partition at its longest clock tree path with the late derate, and a delay cell may
-  pass the target by 0.1 ns (6cc4823), which left every leaf group within 0.27 ns at clock tree synthesis in top-29
-  to top-31, against 0.30 ns in top-28, whose partitions then came 0.38 ns after the top's latest flop in flat timing;
-* the ECO's slew repeaters go along an L-shaped path that avoids the partitions (8014bab), which took top-28's
-  repaired database from 12 pins over the slew limit to 5 at its sizing step;
 * each SRAM collar holds its own select register, set and cleared by the MBIST controller at a clock edge (13839c6,
-  51fe372). Run top-29 found the one select's clear from the reset missing by 0.64 ns into the macros; run top-30, with
-  the select cleared at a clock edge, congested the channel between latency RAMs 1 and 2 and missed on the select's
-  own paths. Both were stopped in their ECO, and their records say why;
-* the readout queue's head is cleared at a clock edge (c3c33d6), after top-31's repaired database showed the path
-  from the core reset through its clear to `ro_data` as the worst.
+  51fe372); runs top-29 and top-30 show why (their records);
+* the readout queue's head is cleared at a clock edge (c3c33d6), after top-31's worst path ran through its clear;
+* the clock balancing counts each partition at its longest clock tree path with the late derate (6cc4823), and moves
+  a register that the tree builder hangs on one of its inner nets behind a delay cell (8ed2efa);
+* the ECO measures the clock again on the extracted routes: legs and leaves over their slew thresholds get a buffer,
+  late leaf groups lose or shrink their own delay cells (4c3bec2 to 1924427). In top-33 this took latency RAM 2's late
+  capture group, which set top-31's flat insertion at 6.533 ns and skew at 1.622 ns, back within the rest;
+* the ECO's sizing buffers an SRAM output over its capacitance limit beside the pin (f71f152), and runs twice, after
+  each antenna repair (2c8a3c2); top-33 ends with 4 slew pins and no capacitance pin, against 13 and 3 in top-31;
+* the ECO's slew repeaters go along an L-shaped path that avoids the partitions (8014bab), and loads across the
+  partition column from their driver go behind a repeater at the column's far edge, while each sizing step repairs
+  setup by sizing (f2c6a83, after top-33); run top-34 carries this change.
 
-Run top-31 carries the first five, with the files of commit 51fe372 and finder-10's partition, and was taken to GDS
-and signed off with `--record` (the record stays in its build folder). Its global route had no overflow and its
-detailed route ended clean. `SIGNOFF FAIL jet_trigger (not signed off): 25 passed; failed: antenna, clocks, levels;
-open: slack, electrical`. No net breaks the antenna rule (the check fails only on top-28's pending row), and DRC, LVS,
-IR drop, equivalence, gate simulation, bench, mutants and coverage pass. Setup misses by 0.362 ns on five `ro_data`
-ports, from the core reset through the clear of the readout queue's head, which commit c3c33d6 takes out; hold is
-+0.049 ns. 13 slew pins at ss, 3 SRAM read data pins over their capacitance limit and 6 clock pins over the clock slew
-limit at tt stay open, and `levels` fails because the partition's sign-off outputs predate the top's RTL changes. The
-flat timing passes 143 items (`reference_sector` met, collar selects 5.643 ns, SRAM margins 2.187 ns at least, hold
-+0.049 ns at ff) and fails 6: setup -0.224 ns on the same head path, and insertion 6.533 ns and skew 1.622 ns at ss,
-both at latency RAM 2's port 0 capture registers behind a delay cell that the balancing chose on placement parasitics.
-The scan shift passes on its netlists (20 of 20 chains in 1,529 cycles). Top-28 stays the best whole run for the
-clock. Each miss is in `signoff/pending` and in `runs/top_31.rst`.
+Runs top-32 (capture registers fixed beside their pins, stopped in detailed route) and top-31 have records in `runs/`.
 
 | Item | State |
 |---|---|
@@ -86,11 +85,11 @@ clock. Each miss is in `signoff/pending` and in `runs/top_31.rst`.
 | bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372 and c3c33d6; no known misses. The draw at c3c33d6 has one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
 | partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
-| top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells (specification, Clock tree). Sign-off `clocks` passes in the release and top-28; flat skew 0.699 ns in the release and 0.779 ns in top-28 at ss against 0.7; the balancing changed after top-28 (commit 6cc4823) and has not reached flat timing |
-| top routing and ECO | detailed route clean in the release and top-28; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, puts repeaters on long nets along a path that avoids the partitions, buffers pins whose diodes do not mend the antenna rule, adds diodes and routes each step in a session of its own |
-| top sign-off | release: `SIGNOFF OPEN jet_trigger`: slack, DRC, LVS, IR, clocks, equivalence, gate simulation, bench, mutants and coverage pass; antenna (33 nets) and electrical (88 slew pins at ss) open. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins; the rest pass. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, no antenna net, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins, `levels` on the partition outputs' age; DRC, LVS and IR pass |
-| flat timing, SRAM slack, partition budgets, IR split | top-31: 143 passed, 6 failed (setup -0.224 ns at ss on the readout head's clear; insertion 6.533 ns and skew 1.622 ns at one SRAM capture group); `collar_select` 5.643 ns, SRAM least 2.187 ns (estimates). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns at ss, skew 0.779 ns); `reset_clear` +0.241 ns, `reset_assertion` 6.933 ns, `collar_select` 3.526 ns, SRAM least 1.124 ns, IR together 0.297%. Release run: all pass (flat setup +0.031 ns, hold met at ss and ff in every mode, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
-| scan shift, four-state simulation, floorplan check | pass on the release run and on top-28: 20 chains in 1,528 cycles; no control output unknown after reset; floorplan, pins, layers and chains as specified |
+| top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28 and top-33; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31 and 0.584 ns in top-33 against 0.7 |
+| top routing and ECO | detailed route clean in the release, top-28, top-31 and top-33; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
+| top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33: `SIGNOFF FAIL`, setup -0.579 ns on one core reset path family, 4 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass |
+| flat timing, SRAM slack, partition budgets, IR split | top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
+| scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31 and top-33 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run and top-28 |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), and from top-28 in its build folder |
 | open items | listed in `signoff/pending` with their figures |
 
@@ -112,7 +111,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28, -0.362 ns and +0.049 ns in top-31 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.411 ns in top-28 and -0.224 ns in top-31 (open) | finder-6, top-20, finder-10, top-28, top-31 |
+| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28, -0.579 ns and +0.052 ns in top-33 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.579 ns and hold +0.057 ns in top-33 (open) | finder-6, top-20, finder-10, top-28, top-33 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
@@ -123,10 +122,10 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes) | top-20 |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports); together 0.297% (VDD) in top-28 | finder-6, top-20, top-28 |
 | scan | 20 chains, at most 1,500 flops | 20 chains shifted in simulation on both final netlists in 1,528 cycles; top chains up to 1,328 flops (*Jet-core cluster trigger: scan and BIST*) | top-20 |
-| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (pass, release); 0.779 ns at ss in top-28; 6.533 ns and 1.622 ns at ss in top-31 at one SRAM capture group (open, `signoff/pending`) | top-20, top-28, top-31 |
-| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28; with a select in each collar, 5.643 ns in top-31, whose least SRAM margin is 2.187 ns (estimates) | top-20, top-28, top-31 |
+| insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (release); 0.779 ns at ss in top-28; 6.533 ns and 1.622 ns in top-31; 5.480 ns, skew 0.584 ns at ss and 0.220 ns at ff in top-33 (pass) | top-20, top-28, top-31, top-33 |
+| SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28; with a select in each collar, 5.643 ns in top-31 and 5.543 ns in top-33, whose least SRAM margins are 2.187 ns and 1.318 ns (readout RAM 1's `csb1`) (estimates) | top-20, top-28, top-31, top-33 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31 (open, `signoff/pending`) | top-20, top-28, top-31 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31; no net, 4 slew pins and no capacitance pin in top-33 (open, `signoff/pending`) | top-20, top-28, top-31, top-33 |
 
 ## Tools
 
