@@ -377,7 +377,9 @@ Latency budget
   at 2.83 to 2.92 ns, the taps at 3.45 to 3.65 ns and every flop and macro at 4.81 to 5.68 ns. The SRAM column's leaf
   trees, whose first buffers drove wires across the width of their channels, came out up to 0.6 ns later than at
   clock tree synthesis. With those taps split by width (run top-14), every flop and macro lies between 4.82 and
-  5.48 ns at ss and between 1.75 and 2.03 ns at ff.
+  5.48 ns at ss and between 1.75 and 2.03 ns at ff. With the leaves balanced again on the extracted routes (run
+  top-33), flat timing puts every flop and macro pin between 4.896 and 5.480 ns at ss and between 1.807 and 2.027 ns
+  at ff.
 
   The limit is 6.0 ns. Routing added about 0.5 ns to the tree in run top-7, which leaves about 0.3 ns. The skew limit of
   0.7 ns covers the groups' spread after balancing (0.25 ns), the spread inside each group and inside the partition
