@@ -108,7 +108,10 @@ SRAM margin in func (estimate)            2.187 ns                    1.318 ns, 
 Insertion and skew are met across both levels for the first time since the release run, and the skew is the least of
 any run: the latest register is in ``u_finder3`` at 5.480 ns and the earliest pin is latency RAM 0's ``clk0`` at 4.896
 ns. The scan shift through both final netlists passes (``shift: 20 of 20 chains pass after 1529 cycles``), and so does
-the four-state simulation. The hand-off views and the flat timing's bad-input run were not made from this layout.
+the four-state simulation. The flat timing's bad-input run on these outputs passes 6 of its 7 cases and fails the
+constraints without clear arcs: that damaged run fails ``reset_clear`` too, with no clear path timed, but the clean run
+already fails the item at -0.579 ns, and the script counts a case only where the damage makes a failing figure worse.
+The hand-off views were not made from this layout.
 
 .. figure:: pictures/jet_trigger_top33_density.png
 

@@ -49,8 +49,9 @@ into the latency buffer's sector history, behind an ECO repeater that drove 0.31
 ss lie on the same reset fan-out. The flat timing passes 145 items and fails 4 (setup and `reset_clear` setup in func
 and mbist, on that path): insertion 5.480 ns and skew 0.584 ns at ss (0.220 ns at ff) are met across both levels, hold
 +0.057 ns at ff, collar selects 5.543 ns, SRAM margins 1.318 ns at least (estimates), reset assertion 6.937 ns. The scan
-shift (20 of 20 chains in 1,529 cycles) and the four-state simulation pass on it. The hand-off views and the flat
-timing's bad-input run were not made from top-33. Each miss is in `signoff/pending` and in `runs/top_33.rst`.
+shift (20 of 20 chains in 1,529 cycles) and the four-state simulation pass on it. The flat timing's bad-input run
+passes 6 of its 7 cases on it; the case without clear arcs cannot show a worse figure where the clean run already fails
+that item. The hand-off views were not made from top-33. Each miss is in `signoff/pending` and in `runs/top_33.rst`.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
