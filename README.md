@@ -152,7 +152,7 @@ synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 | `make synth-jet_finder` ... `make finish-jet_finder` | partition stages, each from the saved database of the one before |
 | `make abstract-jet_finder` | partition LEF and Liberty, one corner per session |
 | `make place-jet_trigger` ... `make finish-jet_trigger` | top stages (need the partition's views); `finish` runs the top's ECO stage after routing first |
-| `make eco-jet_trigger` | the top's ECO on the routed database, each step a session of its own: the partitions' reset trunk, then slew, capacitance, setup (with 0.3 ns to spare) and hold repair on parasitics extracted with the kit's worst- and best-case rules and an incremental route; on a second extraction the drivers still over their limits sized up, pins whose diodes do not mend the antenna rule buffered, and long nets given repeaters every 450 um along an L-shaped path that avoids the partitions, or one halfway where a row allows; then antenna diodes, a buffer beside each pin that they leave over the rule, and the route of each change. A session whose route stops on a pin without an access point (DRT-1231) runs again, with the signal nets of that pin's instance routed anew |
+| `make eco-jet_trigger` | the top's ECO on the routed database, each step a session of its own, on parasitics extracted with the kit's worst- and best-case rules: the clock's legs, leaves and leaf groups measured again and balanced, the partitions' reset trunk, slew, capacitance, setup (with 0.3 ns to spare) and hold repair; on the next extraction the clock again, setup repaired by sizing, hold, the drivers still over their limits sized up, SRAM outputs over their capacitance limit buffered, pins whose diodes do not mend the antenna rule buffered, and long nets given repeaters along an L-shaped path that avoids the partitions, at the partition column's far edge, or halfway where a row allows; then antenna diodes and a buffer beside each pin that they leave over the rule; the sizing and antenna steps run twice. A session whose route stops on a pin without an access point (DRT-1231) runs again, with the signal nets of that pin's instance routed anew |
 | `signoff run signoff/jet_finder.toml` | the whole sign-off of a level |
 | `make signoff` | both levels from an empty build folder to GDS, the signoff command at both levels, every project script and the hand-off views |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, Hand-off views) |
