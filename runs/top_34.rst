@@ -94,4 +94,7 @@ SRAM margin in func (estimate)            1.318 ns                    0.990 ns (
 The SRAM margin is new: readout RAM 1's ``csb1`` lost 0.33 ns between the two runs, all of it after the repair step,
 whose reports the two runs share; which of the second round's 34 resized cells or its new repeater did it was not traced. The
 scan shift passes on both final netlists (``shift: 20 of 20 chains pass after 1529 cycles``), and so does the
-four-state simulation. The flat timing's bad-input run and the hand-off views were not made from this layout.
+four-state simulation, and so does the floorplan check on both levels' placed databases (``jet_trigger: floorplan
+checks pass``, 5,316 of 5,316 scan flops on chains). ``make handoff`` wrote the hand-off views of both levels from this
+run's build folder (16 files for the partition, 19 for the top). The flat timing's bad-input run was not made from this
+layout.

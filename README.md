@@ -53,7 +53,8 @@ func and mbist on that path, and the SRAM margin of readout RAM 1's `csb1` at 0.
 (0.219 ns at ff) are met across both levels, with hold +0.058 ns at ff, collar selects 5.540 ns and reset assertion
 6.951 ns. The scan shift (20 of 20 chains in 1,529 cycles) and the four-state simulation pass on both runs. The flat
 timing's bad-input run passes 6 of its 7 cases on top-33; the case without clear arcs cannot show a worse figure where
-the clean run already fails that item. The hand-off views were not made from either run. Each miss is in
+the clean run already fails that item. The floorplan check passes on both levels' placed databases, and `make handoff`
+wrote the hand-off views of both levels from top-34's build folder. Each miss is in
 `signoff/pending` and in `runs/top_33.rst` and `runs/top_34.rst`, which name the next step: clearing the list valid
 at a clock edge, as the readout head, the write pointer and the collar selects are.
 
@@ -94,8 +95,8 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | top routing and ECO | detailed route clean in the release, top-28, top-31, top-33 and top-34; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
 | top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass |
 | flat timing, SRAM slack, partition budgets, IR split | top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
-| scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33 and top-34 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run and top-28 |
-| hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), and from top-28 in its build folder |
+| scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33 and top-34 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28 and top-33/34's placement |
+| hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28 and from top-34, each in its own build folder; release 1.0's views are the release run's |
 | open items | listed in `signoff/pending` with their figures |
 
 ## Release 1.0
