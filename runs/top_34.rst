@@ -47,8 +47,10 @@ across it on met5 (0.85 ns for the stage, and the two pins left over the slew li
 repeaters, ``slew_buffer_27/A`` at 0.81 ns and ``slew_buffer_30/A`` at 0.64 ns). And the list valid's fan-out to the
 sector history's enables is a chain of 16 buffers from the repair at placement, 5.3 ns, which the sizing steps
 cannot rebuild as a tree. Clearing ``list_valid`` at a clock edge, as the readout head, the write pointer and the
-collar selects are cleared, would take this path family out of the reset's assertion timing; that is an RTL change and
-needs a run of its own.
+collar selects are cleared, would take this path family out of the reset's assertion timing. Cleared from the core
+reset's last stage, the list launched at edge E+3 of a reset would become valid, against the interface (Resets), so the
+clear has to come from the stage one edge earlier. That is an RTL change with its bench run and needs a layout of its
+own.
 
 Sign-off
 --------

@@ -56,7 +56,8 @@ timing's bad-input run passes 6 of its 7 cases on top-33; the case without clear
 the clean run already fails that item. The floorplan check passes on both levels' placed databases, and `make handoff`
 wrote the hand-off views of both levels from top-34's build folder. Each miss is in
 `signoff/pending` and in `runs/top_33.rst` and `runs/top_34.rst`, which name the next step: clearing the list valid
-at a clock edge, as the readout head, the write pointer and the collar selects are.
+at a clock edge from the core reset's stage one edge before the last, so that the list launched at the reset's edge
+E+3 stays invalid as the interface specifies.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
