@@ -166,7 +166,10 @@ its register's clock, which the flat timing checks at ss. Paths into registers o
 reset, the macros and the ports stay timed. The latency buffer's write pointer, the collars' select registers and the
 readout queue's head are cleared at the first ``clk`` edge of the core reset instead, because paths from the
 assertion through their clears took most of a cycle into the macros or to the ``ro_data`` pins. ``ro_valid`` falls
-with the reset itself, so the head's later clear changes nothing that a receiver takes. At the partition the path from ``rst_n`` through the last valid stage to
+with the reset itself, so the head's later clear changes nothing that a receiver takes. The merge tree's list valid
+(``cand_valid``) is cleared at a clock edge as well, from the reset stage one edge ahead of the core reset, so it falls
+at the edge where the core enters reset and the list launched there stays invalid. Cleared from the assertion, it
+started paths into the latency buffer's sector history that missed by 0.25 ns in run top-34. At the partition the path from ``rst_n`` through the last valid stage to
 ``cand_valid`` is left to the flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 

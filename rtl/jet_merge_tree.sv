@@ -3,6 +3,7 @@ module jet_merge_tree
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,
   input  logic grid_sector,
   input  logic [CROSSING_BITS-1:0] grid_crossing,
   input  logic [PARTITIONS-1:0] partition_valid,
@@ -118,12 +119,11 @@ module jet_merge_tree
     list_position <= final_valid ? final_position : '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      list_valid <= 1'b0;
-    end else begin
-      list_valid <= final_valid;
-    end
+  // The valid is cleared at the edge where the core enters reset, from the reset stage one edge ahead, so the list
+  // launched at that edge is invalid as before. Cleared from the reset's assertion, it started paths through its clear
+  // into the latency buffer's sector history that missed by 0.25 ns in run top-34.
+  always_ff @(posedge clk) begin
+    list_valid <= rst_early_n & final_valid;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module jet_reset_control (
   input  logic rst_n,
   input  logic axi_rst_n,
   output logic rst_sync_n,
+  output logic rst_early_n,
   output logic core_open,
   output logic axi_rst_sync_n,
   output logic axi_reset_n
@@ -32,6 +33,9 @@ module jet_reset_control (
   end
 
   assign rst_sync_n = test_mode ? rst_n : core_delay_n[1];
+
+  // one edge ahead of the core reset, for the registers that it clears at a clock edge as the core enters reset
+  assign rst_early_n = test_mode ? rst_n : core_delay_n[0];
 
   // low from the synchronizer's assertion to the core's release
   assign core_open = test_mode ? rst_n : core_synchronized_n & core_delay_n[0] & core_delay_n[1];

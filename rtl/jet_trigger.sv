@@ -62,6 +62,7 @@ module jet_trigger
   logic clk_core;
   logic axi_clk;
   logic rst_sync_n;
+  logic rst_early_n;
   logic axi_rst_sync_n;
   logic axi_reset_n;
   logic core_open;
@@ -102,6 +103,7 @@ module jet_trigger
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
     .rst_sync_n(rst_sync_n),
+    .rst_early_n(rst_early_n),
     .core_open(core_open),
     .axi_rst_sync_n(axi_rst_sync_n),
     .axi_reset_n(axi_reset_n)
@@ -192,6 +194,7 @@ module jet_trigger
   jet_merge_tree u_merge_tree (
     .clk(clk_core),
     .rst_n(rst_sync_n),
+    .rst_early_n(rst_early_n),
     .grid_sector(grid_sector),
     .grid_crossing(grid_crossing),
     .partition_valid(partition_valid),
