@@ -55,9 +55,11 @@ func and mbist on that path, and the SRAM margin of readout RAM 1's `csb1` at 0.
 timing's bad-input run passes 6 of its 7 cases on top-33; the case without clear arcs cannot show a worse figure where
 the clean run already fails that item. The floorplan check passes on both levels' placed databases, and `make handoff`
 wrote the hand-off views of both levels from top-34's build folder. Each miss is in
-`signoff/pending` and in `runs/top_33.rst` and `runs/top_34.rst`, which name the next step: clearing the list valid
-at a clock edge from the core reset's stage one edge before the last, so that the list launched at the reset's edge
-E+3 stays invalid as the interface specifies.
+`signoff/pending` and in `runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b takes it in the RTL: the list
+valid is cleared at a clock edge from the core reset's stage one edge before the last, so that the list launched at
+the reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`;
+no layout has it yet, and the partition's sign-off outputs predate it, so the next `make signoff` runs both levels
+again.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
@@ -81,15 +83,17 @@ Since top-28 the top has changed in these places:
   each antenna repair (2c8a3c2); top-33 ends with 4 slew pins and no capacitance pin, against 13 and 3 in top-31;
 * the ECO's slew repeaters go along an L-shaped path that avoids the partitions (8014bab), and loads across the
   partition column from their driver go behind a repeater at the column's far edge, while each sizing step repairs
-  setup by sizing (f2c6a83), which top-34 carries.
+  setup by sizing (f2c6a83), which top-34 carries;
+* the merge tree's list valid is cleared at a clock edge from the reset stage one edge ahead of the core reset
+  (c21ac2b, in no layout yet), after top-33 and top-34 missed setup on paths through its clear.
 
 Runs top-32 (capture registers fixed beside their pins, stopped in detailed route) and top-31 have records in `runs/`.
 
 | Item | State |
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
-| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372, c3c33d6), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
-| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372 and c3c33d6; no known misses. The draw at c3c33d6 has one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
+| RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372, c3c33d6, c21ac2b), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
+| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372, c3c33d6 and c21ac2b; no known misses. The draws at c3c33d6 and c21ac2b have one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
 | partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
