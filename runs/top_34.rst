@@ -49,8 +49,8 @@ sector history's enables is a chain of 16 buffers from the repair at placement, 
 cannot rebuild as a tree. Clearing ``list_valid`` at a clock edge, as the readout head, the write pointer and the
 collar selects are cleared, would take this path family out of the reset's assertion timing. Cleared from the core
 reset's last stage, the list launched at edge E+3 of a reset would become valid, against the interface (Resets), so the
-clear has to come from the stage one edge earlier. That is an RTL change with its bench run and needs a layout of its
-own.
+clear has to come from the stage one edge earlier. Commit c21ac2b makes that change after this run, with bench,
+coverage and mutants passing under ``signoff``; it needs a layout of its own.
 
 Sign-off
 --------
