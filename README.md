@@ -37,7 +37,7 @@ timing reports both apart (`reset_clear`, `collar_select`) and checks the premis
 the clears (`reset_assertion`). Its bad-input run holds each new item against a damaged input.
 
 The latest runs taken to GDS and signed off are top-33 and top-34, with finder-10's partition, whose sign-off was run
-again at this RTL (`SIGNOFF PASS jet_finder: 29 passed`). Top-33 ran from placement with the files of commit 8ed2efa
+again at their RTL (`SIGNOFF PASS jet_finder: 29 passed`). Top-33 ran from placement with the files of commit 8ed2efa
 and its ECO and finish with those of 1924427; top-34 took top-33's routed database and ran the ECO and finish of
 commit f2c6a83. Their stages ran with `make route-jet_trigger` and `make finish-jet_trigger`, and the sign-off and
 scripts by hand in the order of `make signoff`. Both give `SIGNOFF FAIL jet_trigger (not signed off): 26 passed;
@@ -54,12 +54,11 @@ func and mbist on that path, and the SRAM margin of readout RAM 1's `csb1` at 0.
 6.951 ns. The scan shift (20 of 20 chains in 1,529 cycles) and the four-state simulation pass on both runs. The flat
 timing's bad-input run passes 6 of its 7 cases on top-33; the case without clear arcs cannot show a worse figure where
 the clean run already fails that item. The floorplan check passes on both levels' placed databases, and `make handoff`
-wrote the hand-off views of both levels from top-34's build folder. Each miss is in
-`signoff/pending` and in `runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b takes it in the RTL: the list
-valid is cleared at a clock edge from the core reset's stage one edge before the last, so that the list launched at
-the reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`;
-no layout has it yet, and the partition's sign-off outputs predate it, so the next `make signoff` runs both levels
-again.
+wrote the hand-off views of both levels from top-34's build folder. Each miss is in `signoff/pending` and in
+`runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b takes it in the RTL: the list valid
+is cleared at a clock edge from the core reset's stage one edge before the last, so that the list launched at the
+reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`; no
+layout has it yet, and the partition's sign-off outputs predate it, so the next `make signoff` runs both levels again.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
