@@ -93,8 +93,16 @@ skew at ss / ff                           0.584 / 0.220 ns            0.582 / 0.
 SRAM margin in func (estimate)            1.318 ns                    0.990 ns (FAIL), readout RAM 1 ``csb1``
 ========================================  ==========================  ==========================
 
-The SRAM margin is new: readout RAM 1's ``csb1`` lost 0.33 ns between the two runs, all of it after the repair step,
-whose reports the two runs share; which of the second round's 34 resized cells or its new repeater did it was not traced. The
+The SRAM margin is new: readout RAM 1's ``csb1`` lost 0.33 ns between the two runs. Its worst path is a reset path
+too, through the same repeater across the column and the preset of the MBIST controller's ``pin_previous``::
+
+    7.829 v slew_buffer_27/X (sky130_fd_sc_hd__buf_8)        0.853 ns for the stage, across the column
+    9.408 ^ u_control.u_mbist.pin_previous$_DFF_PN1_/Q (sky130_fd_sc_hd__sdfstp_1)
+
+In top-33 the same pin's worst path came through the partitions' reset trunk (``reset_trunk_east``) and the readout
+FIFO's read pointer. Both misses of top-34 therefore rest on one net of the core reset that crosses the partition
+column apart from the trunk that ``eco_reset.tcl`` builds for the partitions; the top's loads east of the column would
+be fed better from that trunk's east hub. The
 scan shift passes on both final netlists (``shift: 20 of 20 chains pass after 1529 cycles``), and so does the
 four-state simulation, and so does the floorplan check on both levels' placed databases (``jet_trigger: floorplan
 checks pass``, 5,316 of 5,316 scan flops on chains). ``make handoff`` wrote the hand-off views of both levels from this
