@@ -57,8 +57,8 @@ the clean run already fails that item. The floorplan check passes on both levels
 wrote the hand-off views of both levels from top-34's build folder. Each miss is in `signoff/pending` and in
 `runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b takes it in the RTL: the list valid
 is cleared at a clock edge from the core reset's stage one edge before the last, so that the list launched at the
-reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`; no
-layout has it yet, and the partition's sign-off outputs predate it, so the next `make signoff` runs both levels again.
+reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`, and
+the partition's whole sign-off passes again at it (`SIGNOFF PASS jet_finder: 29 passed`); no top layout has it yet.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
