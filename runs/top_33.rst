@@ -46,7 +46,7 @@ pins over the slew limit / capacitance        35 / 2          49 / 1          12
 
 The first sizing step sized 17 drivers, buffered one SRAM output and split 24 nets. One of the splits made the worst
 path: ``net12184``, a branch of the core reset with loads on both sides of partition P2, had its halfway point in the
-input band beside its driver, and the repeater there drove 0.31 pF round the partition::
+input band beside its driver, and the repeater there drove 0.31 pF to loads across the column::
 
     6.293 v _33049_/Y (sky130_fd_sc_hd__nand2_8)
     7.280 v slew_buffer_15/X (sky130_fd_sc_hd__buf_8)        0.312 pF

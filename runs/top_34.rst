@@ -42,9 +42,11 @@ the merge tree's list valid into the latency buffer's sector history, now -0.25 
     16.148 v load_slew3728/X (sky130_fd_sc_hd__buf_16)       the 16th buffer in series after list_valid
     -0.250   slack (VIOLATED)
 
-Two causes remain. The repeater at the column's far edge is fed over a wire that routing took round P2 rather than
-across it on met5 (0.85 ns for the stage, and the two pins left over the slew limit are the inputs of two such
-repeaters, ``slew_buffer_27/A`` at 0.81 ns and ``slew_buffer_30/A`` at 0.64 ns). And the list valid's fan-out to the
+Two causes remain. The repeater at the column's far edge is fed over a wire that runs 210 um down the input band to
+the channel between P1 and P2, across it and up again: ``net12184`` has 761 um on met1, 267 on met2, 59 on met3 and
+230 on met4 (0.85 ns for the stage, and the two pins left over the slew limit are the inputs of two such repeaters,
+``slew_buffer_27/A`` at 0.81 ns and ``slew_buffer_30/A`` at 0.64 ns). The partitions' reset trunk crosses the same
+channel, on met3. And the list valid's fan-out to the
 sector history's enables is a chain of 16 buffers from the repair at placement, 5.3 ns, which the sizing steps
 cannot rebuild as a tree. Clearing ``list_valid`` at a clock edge, as the readout head, the write pointer and the
 collar selects are cleared, would take this path family out of the reset's assertion timing. Cleared from the core

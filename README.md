@@ -47,7 +47,7 @@ antenna rule, and DRC, LVS, IR drop (0.288%), grid, equivalence, gate simulation
 hold is +0.052 ns at ff. Top-34 misses setup by 0.248 ns at ss on 70 endpoints (top-33: 0.579 ns), all on one path
 family from the core reset's last stage through the clear of the merge tree's list valid and a chain of 16 buffers
 into the latency buffer's sector history, and leaves 2 slew pins at ss (top-33: 4), the inputs of ECO repeaters whose
-feeds routing took round partition P2. Its flat timing passes 144 items and fails 5: setup and `reset_clear` setup in
+feeds run through the channel below P2, one of them on met1. Its flat timing passes 144 items and fails 5: setup and `reset_clear` setup in
 func and mbist on that path, and the SRAM margin of readout RAM 1's `csb1` at 0.990 ns against 1.0 (an estimate;
 1.318 ns in top-33, whose flat timing fails only the 4 setup items). Insertion 5.478 ns and skew 0.582 ns at ss
 (0.219 ns at ff) are met across both levels, with hold +0.058 ns at ff, collar selects 5.540 ns and reset assertion
