@@ -53,9 +53,9 @@ if {$::env(ECO_STEP) eq "repair"} {
   source [file join [file dirname [info script]] eco_clock.tcl]
 
   # Setup is repaired again on the routes of the step before. In run top-33 the first sizing step's repeater on the
-  # core reset's fan-out drove a net across the partition column, and the path through the clear of the merge tree's list valid
-  # into the latency buffer's sector history missed by 0.80 ns once extracted, against -0.16 ns for the worst path
-  # before that step.
+  # core reset's fan-out drove a net across the partition column, and the path through the clear of the merge tree's
+  # list valid into the latency buffer's sector history missed by 0.80 ns once extracted, against -0.16 ns for the
+  # worst path before that step.
   # Only sizing and pin swaps: in top-34 the buffering moves stopped on a net whose global route did not reach its
   # pins (RSZ-0074).
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \

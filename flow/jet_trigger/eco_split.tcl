@@ -177,7 +177,7 @@ dict for {name net} $nets {
   }
 
   # Loads across the partition column from the driver go behind a repeater at the column's far edge, level with the
-  # driver, so that the net crosses the column once and straight. In run top-33 the halfway point of such a net, a
+  # driver, so that they have a driver of their own beside them. In run top-33 the halfway point of such a net, a
   # branch of the core reset with loads on both sides of P2, fell beside its driver west of the column, and the
   # repeater there drove 0.31 pF across the column, 0.97 ns to the next stage.
   lassign [lindex $::partition_boxes 0] column_west
