@@ -46,9 +46,8 @@ Two causes remain. The repeater at the column's far edge is fed over a wire that
 the channel between P1 and P2, across it and up again: ``net12184`` has 761 um on met1, 267 on met2, 59 on met3 and
 230 on met4 (0.85 ns for the stage, and the two pins left over the slew limit are the inputs of two such repeaters,
 ``slew_buffer_27/A`` at 0.81 ns and ``slew_buffer_30/A`` at 0.64 ns). The partitions' reset trunk crosses the same
-channel, on met3. And the list valid's fan-out to the
-sector history's enables is a chain of 16 buffers from the repair at placement, 5.3 ns, which the sizing steps
-cannot rebuild as a tree. Clearing ``list_valid`` at a clock edge, as the readout head, the write pointer and the
+channel, on met3. And the list valid's fan-out to the sector history's enables is a chain of 16 buffers from the
+repair at placement, 5.3 ns, which the sizing steps cannot rebuild as a tree. Clearing ``list_valid`` at a clock edge, as the readout head, the write pointer and the
 collar selects are cleared, would take this path family out of the reset's assertion timing. Cleared from the core
 reset's last stage, the list launched at edge E+3 of a reset would become valid, against the interface (Resets), so the
 clear has to come from the stage one edge earlier. Commit c21ac2b makes that change after this run, with bench,
