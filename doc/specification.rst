@@ -454,7 +454,7 @@ Every row holds in the release run (top-20 with finder-6), as in run top-10. In 
 ``grid_valid`` and ``rst_n`` and of ``clk`` missed in func and mbist by 0.165 ns, on the synchronized core reset into
 ``u_finder3``'s ``valid_stage`` registers, which reached the pin through a chain of 26 repair buffers that runs through
 the top's reset loads. The top's ECO now feeds the buffer in front of each partition's reset pin from a trunk of its
-own (one repeater on each side of the partition column, then repeaters every 350 um along the merge band), and the
-reset reaches every partition with over 5 ns of slack. In run top-7, with the stock clock tree, the synchronized reset from the top's core
+own (a hub on the column's east side at the height of the synchronizer, reached across the column only when the
+synchronizer lies west of it, then repeaters every 350 um along the merge band), and the reset reaches every partition with over 5 ns of slack. In run top-7, with the stock clock tree, the synchronized reset from the top's core
 synchronizer into the reset pins of the partition's registers missed recovery by 0.586 ns at ``u_finder0`` and
 0.329 ns at ``u_finder3``, and the top's side of the path took about 11.2 ns of its 8.0 ns.

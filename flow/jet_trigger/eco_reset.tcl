@@ -1,8 +1,8 @@
 # Repair at placement hung the partitions' reset pins on one chain of buffers that also feeds the top's registers on
 # its way up the merge band. In run top-14 the core reset reached u_finder3 9.6 ns after the synchronizer, through 26
 # buffers, and flat timing missed its recovery check by 0.165 ns. The buffer in front of each partition's reset pin is
-# fed here from a trunk of its own instead: one repeater on each side of the partition column, at the height of the
-# reset's source, then a branch of repeaters along the merge band.
+# fed here from a trunk of its own instead: a hub at the height of the reset's source on the column's east side, then a
+# branch of repeaters along the merge band.
 set branch_step 350.0
 
 # partitions and the buffer in front of each reset pin
@@ -33,10 +33,15 @@ while {[is_buffer [net_driver $source]]} {
 lassign [location_of [net_driver $source]] source_x source_y
 puts "eco: reset trunk from [$source getName] at ($source_x, $source_y)"
 
-# trunk across the partition column
-set west [add_buffer sky130_fd_sc_hd__buf_16 reset_trunk_west $source [expr {$column_west - 12.0}] $source_y]
+# Trunk to a hub east of the partition column, which it crosses only where the source lies west of it. A source in
+# the merge band feeds the hub directly: in run top-36 the synchronizer stood there, and a trunk by way of the
+# column's west edge crossed P2 twice, 770 um each way, on a clkinvlp_4 that then took 2.1 ns.
 set hub_x [expr {$column_east + 16.0}]
-set hub [add_buffer sky130_fd_sc_hd__buf_16 reset_trunk_east $west $hub_x $source_y]
+set hub_input $source
+if {$source_x < $column_west} {
+  set hub_input [add_buffer sky130_fd_sc_hd__buf_16 reset_trunk_west $source [expr {$column_west - 12.0}] $source_y]
+}
+set hub [add_buffer sky130_fd_sc_hd__buf_16 reset_trunk_east $hub_input $hub_x $source_y]
 
 # one branch a partition
 foreach {partition leaf} $partitions {
