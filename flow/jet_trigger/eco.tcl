@@ -37,6 +37,7 @@ source [file join [file dirname [info script]] eco_edit.tcl]
 if {$::env(ECO_STEP) eq "repair"} {
   source [file join [file dirname [info script]] eco_clock.tcl]
   source [file join [file dirname [info script]] eco_reset.tcl]
+  source [file join [file dirname [info script]] eco_gates.tcl]
 
   # The parasitics of the nets that repair leaves alone are extracted, so the margins are smaller than at placement.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
