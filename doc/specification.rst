@@ -360,6 +360,15 @@ Balancing on routed parasitics
   by the choice whose saving comes nearest its lateness without passing it by more than 0.15 ns, so that it stays
   after the median.
 
+Configuration gates
+  The configuration words' clock gates stand at the first level of the ``axi_clk`` tree, about 2.5 ns after the pin,
+  and each gated branch carries a delay cell up to the target. Their enables come from the AXI4-Lite write strobe,
+  which has the 12.45 ns that the port's input delay leaves to cross the die, and the words of lanes 0 and 1 lie
+  farthest from the slave. In its repair step the ECO gives each gate whose enable has less than 0.3 ns of setup slack
+  at ss one delay cell ahead of its clock pin, taken from each of its branches, so the gate's check is 0.8 ns later
+  and its registers keep their arrival. The enable's hold check is then 0.8 ns later too, against a path from the
+  port of several nanoseconds.
+
 Latency budget
   Arrivals at ss with the 5% late derate and placement parasitics, from the clk pin. The partition's own tree is the
   clock tree path of its signed-off slow view (1.58 to 1.74 ns, run finder-5).
