@@ -178,7 +178,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rewired of them had wires"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+# The ECO's nets are routed in detail below, which judges what is left, as the flow's first global route does. In
+# run top-36 the second sizing step's repeaters for candidate ports stood in the channel between latency RAMs 1
+# and 2, and an incremental route that may not overflow stopped the session.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 route_changes -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
 if {![design_is_routed]} {

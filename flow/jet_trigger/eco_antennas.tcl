@@ -69,7 +69,8 @@ if {[dict size $violations] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
   route_changes {*}$route_args
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
