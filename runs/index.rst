@@ -54,4 +54,4 @@ top-35     jet_trigger  395fb98           global route, flow   \-        \-     
 top-36     jet_trigger  top-35 tree       GDS, sign-off        -0.075    -0.075    \-         0         0    \-             reset hub; gate delays; 14 slew
 =========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst.
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst, top_36.rst.

@@ -36,7 +36,17 @@ reset's assertion is timed on through the registers that it clears, and the coll
 timing reports both apart (`reset_clear`, `collar_select`) and checks the premise of the one exception that rests on
 the clears (`reset_assertion`). Its bad-input run holds each new item against a damaged input.
 
-The latest runs taken to GDS and signed off are top-33 and top-34, with finder-10's partition, whose sign-off was run
+The latest layout signed off is top-36, the first with commit c21ac2b's RTL, made from top-35's clock tree database
+(synthesis to the tree with the files of commit 395fb98, twelve threads) and routed with the files of a0b3400. Its ECO
+ran with those of 80de4e6, and its second sizing step, second antenna step, last extraction and finish were run by
+hand with those of 711922d, outside the stage recipe. `signoff run signoff/jet_trigger.toml --record` gave `SIGNOFF
+OPEN jet_trigger (not signed off): 28 passed; open: slack, electrical`: setup -0.075 ns at ss at one endpoint (a core
+reset path through a clear into the input stage's crossing register) and 14 pins over the slew limit at ss, most of
+them inputs of the ECO's own repeaters. Clocks, levels, antenna, DRC, LVS, IR drop, hold, equivalence, gate
+simulation, bench, mutants and coverage pass. The machine that held it was replaced before the project's own scripts
+ran on it, so top-36 has no flat timing, scan shift or four-state figures (`runs/top_36.rst`).
+
+Before it, top-33 and top-34 were taken to GDS and signed off, with finder-10's partition, whose sign-off was run
 again at their RTL (`SIGNOFF PASS jet_finder: 29 passed`). Top-33 ran from placement with the files of commit 8ed2efa
 and its ECO and finish with those of 1924427; top-34 took top-33's routed database and ran the ECO and finish of
 commit f2c6a83. Their stages ran with `make route-jet_trigger` and `make finish-jet_trigger`, and the sign-off and
@@ -55,10 +65,10 @@ func and mbist on that path, and the SRAM margin of readout RAM 1's `csb1` at 0.
 timing's bad-input run passes 6 of its 7 cases on top-33; the case without clear arcs cannot show a worse figure where
 the clean run already fails that item. The floorplan check passes on both levels' placed databases, and `make handoff`
 wrote the hand-off views of both levels from top-34's build folder. Each miss is in `signoff/pending` and in
-`runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b takes it in the RTL: the list valid
+`runs/top_33.rst` and `runs/top_34.rst`, which name the next step. Commit c21ac2b took it in the RTL: the list valid
 is cleared at a clock edge from the core reset's stage one edge before the last, so that the list launched at the
 reset's edge E+3 stays invalid as the interface specifies. Bench, coverage and mutants pass on it under `signoff`, and
-the partition's whole sign-off passes again at it (`SIGNOFF PASS jet_finder: 29 passed`); no top layout has it yet.
+the partition's whole sign-off passes again at it (`SIGNOFF PASS jet_finder: 29 passed`).
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe; its record of figures stays in `runs/signoff.csv`. It missed setup by 0.163 ns at the input stage's sector
@@ -84,7 +94,12 @@ Since top-28 the top has changed in these places:
   partition column from their driver go behind a repeater at the column's far edge, while each sizing step repairs
   setup by sizing (f2c6a83), which top-34 carries;
 * the merge tree's list valid is cleared at a clock edge from the reset stage one edge ahead of the core reset
-  (c21ac2b, in no layout yet), after top-33 and top-34 missed setup on paths through its clear.
+  (c21ac2b, laid out in top-36), after top-33 and top-34 missed setup on paths through its clear;
+* the top's global route keeps no met3 reserve (a0b3400), which cleared top-35's 330 GCells of overflow in the
+  channel between latency RAMs 1 and 2;
+* the ECO feeds the partitions' reset hub directly from a synchronizer east of the partition column (61119f6), gives a
+  configuration word's clock gate whose write enable is short of setup one delay cell ahead of its clock pin
+  (80de4e6), and lets its incremental routes overflow as the flow's first global route does (711922d).
 
 Runs top-32 (capture registers fixed beside their pins, stopped in detailed route) and top-31 have records in `runs/`.
 
@@ -97,7 +112,7 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
 | top routing and ECO | detailed route clean in the release, top-28, top-31, top-33 and top-34; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
-| top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass |
+| top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass |
 | flat timing, SRAM slack, partition budgets, IR split | top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
 | scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33 and top-34 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28 and top-33/34's placement |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28 and from top-34, each in its own build folder; release 1.0's views are the release run's |
