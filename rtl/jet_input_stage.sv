@@ -3,6 +3,7 @@ module jet_input_stage
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,
   input  logic [PHI_COLUMNS*COLUMN_BITS-1:0] lane_tower,
   input  logic [PHI_COLUMNS-1:0] lane_valid,
   input  logic [PHI_COLUMNS-1:0] lane_sector,
@@ -18,6 +19,7 @@ module jet_input_stage
   localparam int GRID_TOWERS = PHI_COLUMNS * ETA_TOWERS;
 
   logic [PHI_COLUMNS*COLUMN_BITS-1:0] lane_tower_q;
+  logic lane_open;
   logic [PHI_COLUMNS-1:0] lane_valid_q;
   logic [PHI_COLUMNS-1:0] lane_sector_q;
   logic [PHI_COLUMNS*CROSSING_BITS-1:0] lane_crossing_q;
@@ -59,16 +61,16 @@ module jet_input_stage
 
   // The lane valids are held clear in reset, so the lanes change nothing while rst_n is low
   // and the first sample is taken at the edge after its release.
-  // The grid's sector is registered beside them, with the same reset, so that the mask select
-  // starts at a flop and is not behind the lane priority in the masked grid cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_valid_q <= '0;
-      reference_sector <= 1'b0;
-    end else begin
-      lane_valid_q <= lane_valid;
-      reference_sector <= lane_reference_sector;
-    end
+  // The grid's sector is registered beside them so that the mask select starts at a flop and
+  // is not behind the lane priority in the masked grid cycle.
+  // Both are cleared at clock edges, from the edge where the core enters reset (rst_early_n
+  // is one edge ahead) to its release, so that no path runs from the reset's assertion
+  // through their clears into the lane priority and the masks.
+  assign lane_open = rst_early_n & rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_valid_q <= lane_open ? lane_valid : '0;
+    reference_sector <= lane_open & lane_reference_sector;
   end
 
   // lowest valid lane
