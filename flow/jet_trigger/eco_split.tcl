@@ -145,6 +145,33 @@ dict for {name net} $nets {
   set load_x [expr {$sum_x / $count}]
   set load_y [expr {$sum_y / $count}]
 
+  # A net whose every load is a buffer is the feed of a repeater chain. Where its driver is weaker than the
+  # repeaters, sizing cannot always make it strong enough for the first leg, so a repeater goes beside the driver.
+  set buffered_loads 0
+  foreach iterm $loads {
+    incr buffered_loads [is_buffer [$iterm getInst]]
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {[llength $ports] == 0 && $buffered_loads == [llength $loads] &&
+      ![regexp {^sky130_fd_sc_hd__(clk)?buf_(8|12|16)$} $driver_master]} {
+    set place {}
+    foreach offset {{0 0} {0 -10} {0 10} {-10 0} {10 0} {0 -20} {0 20} {-20 0} {20 0} {0 -30} {0 30}} {
+      set point [list [expr {$driver_x + [lindex $offset 0]}] [expr {$driver_y + [lindex $offset 1]}]]
+      if {[on_a_row {*}$point]} {
+        set place $point
+        break
+      }
+    }
+    if {$place ne {}} {
+      puts [format "eco: %s feeds %d buffers, a repeater beside its driver (%s) at (%.0f, %.0f)" $name \
+        [llength $loads] $driver_master {*}$place]
+      incr stripped [strip_diodes $net]
+      add_driver_buffer sky130_fd_sc_hd__buf_8 slew_buffer_$split $net {*}$place
+      incr split
+      continue
+    }
+  }
+
   set sites {}
   foreach corner [list [list $load_x $driver_y] [list $driver_x $load_y]] {
     lassign $corner corner_x corner_y
