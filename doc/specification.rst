@@ -170,10 +170,10 @@ with the reset itself, so the head's later clear changes nothing that a receiver
 (``cand_valid``) is cleared at a clock edge as well, from the reset stage one edge ahead of the core reset, so it falls
 at the edge where the core enters reset and the list launched there stays invalid. Cleared from the assertion, it
 started paths into the latency buffer's sector history that missed by 0.25 ns in run top-34. The input stage's lane
-valids and the grid's sector register are cleared the same way, at every edge from the one where the core enters
-reset to its release, so the first lanes are still sampled at the edge after the release. Cleared from the
-assertion, the lane valids started a path through the lane priority into ``grid_crossing`` that missed by 0.075 ns in
-run top-36. At the partition the path from ``rst_n`` through the last valid stage to ``cand_valid`` is left to the
+valids and the grid's sector register are cleared at every edge while the core reset is asserted, so the first lanes
+are still sampled at the edge after the release. The lanes taken at the edge where the core enters reset go no further,
+because the grid valid behind them is cleared by the reset itself. Cleared from the assertion, the lane valids started
+a path through the lane priority into ``grid_crossing`` that missed by 0.075 ns in run top-36. At the partition the path from ``rst_n`` through the last valid stage to ``cand_valid`` is left to the
 flat timing, since the two port budgets add up to more than a cycle. In test mode both
 synchronizers are bypassed and the resets follow their pins.
 

@@ -3,7 +3,6 @@ module jet_input_stage
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic rst_early_n,
   input  logic [PHI_COLUMNS*COLUMN_BITS-1:0] lane_tower,
   input  logic [PHI_COLUMNS-1:0] lane_valid,
   input  logic [PHI_COLUMNS-1:0] lane_sector,
@@ -19,7 +18,6 @@ module jet_input_stage
   localparam int GRID_TOWERS = PHI_COLUMNS * ETA_TOWERS;
 
   logic [PHI_COLUMNS*COLUMN_BITS-1:0] lane_tower_q;
-  logic lane_open;
   logic [PHI_COLUMNS-1:0] lane_valid_q;
   logic [PHI_COLUMNS-1:0] lane_sector_q;
   logic [PHI_COLUMNS*CROSSING_BITS-1:0] lane_crossing_q;
@@ -63,14 +61,12 @@ module jet_input_stage
   // and the first sample is taken at the edge after its release.
   // The grid's sector is registered beside them so that the mask select starts at a flop and
   // is not behind the lane priority in the masked grid cycle.
-  // Both are cleared at clock edges, from the edge where the core enters reset (rst_early_n
-  // is one edge ahead) to its release, so that no path runs from the reset's assertion
-  // through their clears into the lane priority and the masks.
-  assign lane_open = rst_early_n & rst_n;
-
+  // Both are cleared at clock edges while rst_n is low, so that no path runs from the reset's
+  // assertion through their clears into the lane priority and the masks. The lanes taken at
+  // the edge where the core enters reset go no further, since grid_valid is cleared at once.
   always_ff @(posedge clk) begin
-    lane_valid_q <= lane_open ? lane_valid : '0;
-    reference_sector <= lane_open & lane_reference_sector;
+    lane_valid_q <= rst_n ? lane_valid : '0;
+    reference_sector <= rst_n & lane_reference_sector;
   end
 
   // lowest valid lane

@@ -113,7 +113,6 @@ module jet_trigger
   jet_input_stage u_input_stage (
     .clk(clk_core),
     .rst_n(rst_sync_n),
-    .rst_early_n(rst_early_n),
     .lane_tower(lane_tower),
     .lane_valid(lane_valid),
     .lane_sector(lane_sector),
