@@ -1,4 +1,8 @@
 # repair on global routing parasitics, as the flow's own, with overflow allowed in its incremental routes
+# The router keeps the overflow setting of its last command, here the flow's incremental route after power recovery,
+# which allows none. Repair reroutes the nets that it buffers with that setting, and stops (GRT-0232) where one GCell
+# is left over by a track, so the setting is raised first.
+grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
