@@ -52,6 +52,8 @@ top-33     jet_trigger  8ed2efa, 1924427  GDS, sign-off        -0.579    -25.690
 top-34     jet_trigger  top-33 route      GDS, sign-off        -0.248    -12.280   +0.052     0         0    460,656 um2    repeaters across the column; 2 slew
 top-35     jet_trigger  395fb98           global route, flow   \-        \-        \-         330       \-   \-             RAM 1 to 2 channel; met3 reserve
 top-36     jet_trigger  top-35 tree       GDS, sign-off        -0.075    -0.075    \-         0         0    \-             reset hub; gate delays; 14 slew
+finder-11  jet_finder   711922d           GDS, whole sign-off  +0.154    0         +0.048     0         0    198,956 um2    rebuild; equal to finder-10
+top-37     jet_trigger  bce53b6, 1ed0a87  GDS, sign-off        -0.658    -0.658    +0.051     0         0    465,200 um2    lane valids; MBIST compare; slew
 =========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst, top_36.rst.
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst, top_36.rst, top_37.rst (finder-11).
