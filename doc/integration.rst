@@ -146,7 +146,9 @@ and out of every SRAM in func. Tied pins carry no path.
 
 .. include:: sram_slack.rst
 
-In the release run (top-20 with finder-6) every group has over 1.0 ns in func, the least 2.076 ns at ``din0`` of
-``u_control.u_readout_ram1``, and every group meets hold at ff_n40C_1v95 in both modes, by 0.182 ns at least (``din0``
+The table comes from run top-37 (with finder-11), where every group but one has over 1.0 ns in func. The exception
+is ``csb1`` of ``u_control.u_readout_ram1`` at 0.960 ns, which is open. Every group meets hold at ff_n40C_1v95 in both
+modes there, by 0.207 ns at least (``din0`` of ``u_control.u_latency_ram3``). In the release run (top-20 with
+finder-6) every group had over 1.0 ns in func, the least 2.076 ns at ``din0`` of ``u_control.u_readout_ram1``, and every group met hold at ff_n40C_1v95 in both modes, by 0.182 ns at least (``din0``
 of ``u_control.u_latency_ram2``). Run top-14 gave 2.129 ns and 0.232 ns. Run top-10 gave 2.588 ns and 0.104 ns. In run top-7 the margin was missed at port 1 of ``u_control.u_latency_ram0`` by
 its address (-0.063 ns), which the read address registered a cycle ahead has removed.

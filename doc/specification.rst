@@ -463,7 +463,7 @@ that the top's wire and the partition's logic fit in the cycle together but not 
 
 .. include:: partition_budgets.rst
 
-Every row holds in the release run (top-20 with finder-6), as in run top-10. In run top-14 the rows of ``grid_tower``,
+Every row holds in run top-37 (with finder-11), as in the release run (top-20 with finder-6) and run top-10. In run top-14 the rows of ``grid_tower``,
 ``grid_valid`` and ``rst_n`` and of ``clk`` missed in func and mbist by 0.165 ns, on the synchronized core reset into
 ``u_finder3``'s ``valid_stage`` registers, which reached the pin through a chain of 26 repair buffers that runs through
 the top's reset loads. The top's ECO now feeds the buffer in front of each partition's reset pin from a trunk of its

@@ -63,7 +63,7 @@ is low and holds the shifted bit for half a cycle against the skew between the t
 domains are named by their functional clocks. In test mode both run on ``scan_clk``, since the ``axi_clk`` divider and
 the configuration words' gates are held open.
 
-The tables below come from the routed netlists of the release run (top-20). They are written by ``scripts/scan_chains.py``
+The tables below come from the routed netlists of run top-37 (with finder-11). They are written by ``scripts/scan_chains.py``
 (``make scan-chains``), which follows each chain from its ``scan_in`` port through the scan data input (SCD) and output
 of every flop and lockup latch, into and out of the partitions, to its ``scan_out`` port. At every flop it checks that
 the scan enable (SCE) comes from ``scan_en`` without inversion, and it names the clock domain from the clock pin back to

@@ -96,3 +96,28 @@ gate simulation, bench, coverage and mutants pass. Hold is +0.051 ns at ff, cell
 
 .. image:: pictures/jet_trigger_top37_density.png
    :width: 600
+
+Project scripts
+---------------
+
+Run on copies of the first sign-off's outputs, in the order of ``make signoff``:
+
+=====================================  ======================================================================
+Script                                 Result
+=====================================  ======================================================================
+``make four-state``                    pass, no control output unknown after the reset
+``scripts/scan_shift_simulation.sh``   20 of 20 chains shift through in 1,529 cycles, longest chain 1,329 flops
+``scripts/flat_timing.sh``             146 passed, 3 failed
+``scripts/ir_split.py``                6 passed, together 0.297% (VDD) and 0.286% (VSS)
+``scripts/sram_slack_table.py``        least func setup 0.960 ns at readout RAM 1's ``csb1`` (missed)
+``scripts/partition_budget_table.py``  18 of 18 rows hold
+``scripts/check_floorplan.tcl``        passes on both levels' placed databases
+=====================================  ======================================================================
+
+Flat timing fails setup in func and mbist on the MBIST compare path above, and the margin of readout RAM 1's
+``csb1`` (0.960 ns against 1.0, an estimate; 0.990 ns in top-34). The reset paths through clears pass at +0.192 ns,
+and the assertion reaches every clear pin 6.242 ns ahead of the next edge. Insertion is 5.579 ns and skew 0.603 ns at
+ss (0.251 ns at ff), hold +0.053 ns at ff, and the collar selects have 4.293 ns at least.
+
+``scripts/flat_checks_bad_input.sh`` on the same outputs passed all 7 cases, among them the constraints without clear
+arcs, which fail ``reset_clear`` now that the clean run passes it.
