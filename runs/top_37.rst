@@ -112,6 +112,7 @@ Script                                 Result
 ``scripts/sram_slack_table.py``        least func setup 0.960 ns at readout RAM 1's ``csb1`` (missed)
 ``scripts/partition_budget_table.py``  18 of 18 rows hold
 ``scripts/check_floorplan.tcl``        passes on both levels' placed databases
+``make handoff``                       both levels' views written, no warning
 =====================================  ======================================================================
 
 Flat timing fails setup in func and mbist on the MBIST compare path above, and the margin of readout RAM 1's

@@ -102,7 +102,7 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass. Top-37: setup -0.658 ns at one endpoint (latency RAM 1's MBIST error flag) and 14 slew pins at ss open; the rest pass |
 | flat timing, SRAM slack, partition budgets, IR split | top-37: 146 passed, 3 failed (setup -0.658 ns at ss in func and mbist, readout RAM 1's `csb1` at 0.960 ns against 1.0, an estimate); insertion 5.579 ns, skew 0.603 ns, hold +0.053 ns, `reset_clear` +0.192 ns, 18 of 18 budget rows, IR together 0.297%; the tables in `doc/` come from it. Top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
 | scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33, top-34 and top-37 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28, top-33/34's and top-37's placement |
-| hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28 and from top-34, each in its own build folder; release 1.0's views are the release run's |
+| hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28, top-34 and top-37, each in its own build folder; release 1.0's views are the release run's |
 | open items | listed in `signoff/pending` with their figures |
 
 ## Release 1.0
