@@ -122,3 +122,13 @@ ss (0.251 ns at ff), hold +0.053 ns at ff, and the collar selects have 4.293 ns 
 
 ``scripts/flat_checks_bad_input.sh`` on the same outputs passed all 7 cases, among them the constraints without clear
 arcs, which fail ``reset_clear`` now that the clean run passes it.
+
+Next
+----
+
+The collar's compare joins the capture registers of both read ports, which stand at the macro's south and north
+edges, against one compare value in one cycle, so its path spans the macro wherever the placer puts the value and the
+flag. A compare value and a registered mismatch at each port, joined into the error flag one edge later, would keep
+each path within one channel; it changes the MBIST error timing by one edge and needs the bench and a new layout. The
+slew pins in the channel between latency RAMs 1 and 2 come from repeaters whose loads the router took round the
+macros, and the channel's placement is the first thing to read on the next layout.
