@@ -104,4 +104,17 @@ else
   expect_failure "RTL without the reset of s_axi_bvalid" $out/four_state_damaged.log 's_axi_bvalid = x' $?
 fi
 
+# damaged RTL: the blocks kept unreduced at CANDIDATES above 8 left undriven, which only a bench run at such a setting
+# shows, since at 8 every block is reduced
+rm -rf $out/rtl_keep
+cp -r rtl $out/rtl_keep
+sed -i '/assign candidate_next\[index-REDUCED_PAIRS\] = block\[index\];/d' $out/rtl_keep/jet_finder_candidate_select.sv
+if cmp -s rtl/jet_finder_candidate_select.sv $out/rtl_keep/jet_finder_candidate_select.sv; then
+  echo "FAIL: could not remove the kept blocks' assignment"
+  status=1
+else
+  BENCH_RTL=$out/rtl_keep BENCH_BUILD=$out/tb_keep CANDIDATES=16 tb/run.sh datapath > $out/bench_keep.log 2>&1
+  expect_failure "RTL without the kept blocks at CANDIDATES 16" $out/bench_keep.log 'FAIL .*ERROR cycle [0-9]+: list of grid' $?
+fi
+
 exit $status

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BENCH_BUILD:-build/tb}
+rtl=${BENCH_RTL:-rtl}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period=12.475
 
@@ -33,7 +34,27 @@ if [ $# -gt 0 ]; then
 fi
 
 mkdir -p "$build"
-sources=(rtl/jet_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/jet_pkg.sv$') tb/jet_reference_pkg.sv tb/models/*.sv tb/jet_trigger_tb.sv)
+package=$rtl/jet_pkg.sv
+case_arguments=""
+
+# Another setting of the sizing parameter builds from a copy of the package, with test vectors made for it.
+if [ -n "${CANDIDATES:-}" ]; then
+  package=$build/jet_pkg.sv
+  sed "s/parameter int CANDIDATES = [0-9]*;/parameter int CANDIDATES = $CANDIDATES;/" "$rtl/jet_pkg.sv" > "$package"
+  if ! grep -q "parameter int CANDIDATES = $CANDIDATES;" "$package"; then
+    echo "CANDIDATES=$CANDIDATES was not set in $package"
+    exit 1
+  fi
+  rm -rf "$build/cases"
+  if ! python3 model/generate_cases.py --candidates "$CANDIDATES" --output "$build/cases" > "$build/cases.log" 2>&1; then
+    echo "test vectors for CANDIDATES=$CANDIDATES failed, see $build/cases.log"
+    exit 1
+  fi
+  case_arguments="+cases=$build/cases"
+  echo "sizing parameter CANDIDATES = $CANDIDATES"
+fi
+
+sources=("$package" $(ls "$rtl"/*.sv | grep -v '/jet_pkg.sv$') tb/jet_reference_pkg.sv tb/models/*.sv tb/jet_trigger_tb.sv)
 
 # the kit's cell models need FUNCTIONAL and a zero unit delay to build under Verilator
 echo "building $build/Vjet_trigger_tb"
@@ -53,7 +74,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/Vjet_trigger_tb" $run "+period_ns=$period" > "$log" 2>&1
+  timeout 120 "$build/obj/Vjet_trigger_tb" $run $case_arguments "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -e '^- ' -e '^$' "$log" | tail -n 1)
