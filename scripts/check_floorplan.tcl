@@ -102,6 +102,35 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $wrong] == 0}] "$placed pins on their sides, wrong: [lrange $wrong 0 9]"
 
+# Each partition port but the clock joins one cell, its buffer or a delay cell ahead of it, within 15 um of its pin,
+# so that no wire of the partition that the top does not see joins the top's wire on the pin's layer.
+if {$level eq "jet_finder"} {
+  set far {}
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+    if {$inst eq ""} {
+      lappend far "[$bterm getName]:[llength $iterms]_cells"
+      continue
+    }
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0, \
+      ([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)}]
+    set distance [ord::dbu_to_microns [expr {round($distance)}]]
+    if {$distance > 15.0} {
+      lappend far [format "%s:%.1f" [$bterm getName] $distance]
+    } else {
+      incr buffered
+    }
+  }
+  verdict port_buffers [expr {[llength $far] == 0}] "$buffered ports with one cell within 15 um, others: [lrange $far 0 9]"
+}
+
 # pins and wires stay at or below the top layer
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]

@@ -1,5 +1,5 @@
 # Writes a copy of a placed partition with known faults, on which check_floorplan.tcl must fail: one grid pin moved
-# to the east edge, and one scan flop taken off its chain.
+# to the east edge, one scan flop taken off its chain, and the port buffer of cand_valid moved 100 um into the core.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -21,5 +21,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set buffer [[lindex [[[$block findBTerm cand_valid] getNet] getITerms] 0] getInst]
+set location [$buffer getLocation]
+$buffer setLocation [expr {[lindex $location 0] - [ord::microns_to_dbu 100.0]}] [lindex $location 1]
 
 write_db $::env(DAMAGED)

@@ -20,7 +20,8 @@ else
 fi
 grep -E '^(pass|FAIL)  ' $out/jet_finder.log
 
-# damaged copy: a pin on the wrong side, a flop off its chain and the top routing layer raised to met5
+# damaged copy: a pin on the wrong side, a flop off its chain, a port buffer away from its pin and the top routing
+# layer raised to met5
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = met5/' flow/jet_finder/config.mk > $out/damaged.mk
 DATABASE=$database DAMAGED=$out/damaged.odb openroad -exit -no_init scripts/damage_floorplan.tcl > $out/damage.log 2>&1 || status=1
 check jet_finder $out/damaged.odb $out/damaged.mk $out/damaged.log
@@ -32,4 +33,10 @@ for item in routing_layer pin_sides scan_complete; do
     status=1
   fi
 done
+if grep -q '^FAIL  port_buffers .*cand_valid:' $out/damaged.log; then
+  echo "pass: damaged copy fails port_buffers at cand_valid"
+else
+  echo "FAIL: damaged copy passes port_buffers at cand_valid"
+  status=1
+fi
 exit $status

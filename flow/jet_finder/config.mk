@@ -37,7 +37,9 @@ export SCAN_FIRST_CHAIN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_RESIZE_TCL = $(LEVEL_FLOW)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_FLOW)/port_buffers_release.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(SHARED_FLOW)/padding.tcl

@@ -1,0 +1,102 @@
+# port buffers beside their pins
+# The top sees neither the partition's wires nor which metal joins a pin to its gate or driver, so a port buffer
+# placed away from its pin leaves metal that breaks the antenna rule once the top's wire joins it. Each buffer is put
+# at the core edge beside its pin, where the pin's met3 joins it through a short stack, after repair has sized it.
+# It is fixed through the placement's legalization, so that the other cells move, and freed after it
+# (port_buffers_release.tcl), since repair may still resize it or put a delay cell between it and the pin, which
+# then stands at the pin as well.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_height [expr {round(2.72 * $units)}]
+set site_width [expr {round(0.46 * $units)}]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set row_count [expr {([$core yMax] - [$core yMin]) / $row_height}]
+
+# fixed cells near either end of each row
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] [$row getOrient]}]]
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - [$core yMin]) / $row_height}]
+    dict lappend fixed $row [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_x {ranges x width direction} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach range $ranges {
+      lassign $range low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$direction > 0 ? $high : $low - $width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+set west_used [dict create]
+set east_used [dict create]
+set moved 0
+set farthest 0.0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  set buffer ""
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq ""} {
+    lappend unbuffered [$bterm getName]
+    continue
+  }
+
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [$buffer getBBox]
+  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $pin_x, ([$box yMin] + [$box yMax]) / 2 - $pin_y) / $units}]
+  set farthest [expr {max($farthest, $distance)}]
+
+  # rows filled outward from the edge, one buffer after another
+  set row [expr {max(0, min($row_count - 1, ($pin_y - [$core yMin]) / $row_height))}]
+  set width [[$buffer getMaster] getWidth]
+  set width [expr {$site_width * (($width + $site_width - 1) / $site_width)}]
+  lassign [lindex $rows $row] y orient
+  set ranges [expr {[dict exists $fixed $row] ? [dict get $fixed $row] : {}}]
+  if {$pin_x < $middle_x} {
+    set x [expr {[dict exists $west_used $row] ? [dict get $west_used $row] : [$core xMin]}]
+    set x [free_x $ranges $x $width 1]
+    dict set west_used $row [expr {$x + $width}]
+  } else {
+    set edge [expr {[dict exists $east_used $row] ? [dict get $east_used $row] : [$core xMax]}]
+    set x [expr {$edge - $width}]
+    set x [free_x $ranges $x $width -1]
+    dict set east_used $row $x
+  }
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  incr moved
+}
+
+puts [format "port_buffers: %d buffers moved beside their pins, farthest %.1f um away after global placement" $moved $farthest]
+puts "port_buffers: ports without a port buffer: [lsort $unbuffered]"
+
+# Only the clock comes without a buffer here, since its tree is built later.
+foreach name $unbuffered {
+  if {$name ne "clk"} {
+    error "port_buffers: $name has no port buffer"
+  }
+}
