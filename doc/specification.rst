@@ -297,6 +297,17 @@ Outline at RTL freeze
   core margin above it give 2,900 um. The partition column (four partitions and three 29.92 um channels from
   y = 21.76 um) ends at 2,679.2 um, inside it. The die is 2,000 by 2,900 um, 5.80 mm2.
 
+Partition pins
+  The partition's pins stand on met3 half a micron inside its west and east edges. Every signal pin but the clock has
+  one port buffer (``buf_4``), which is placed at the core edge beside the pin, and a delay cell that hold repair puts
+  ahead of it stands there too. The top sees neither the partition's wires nor the metal by which a pin reaches its
+  gate or driver, so a port buffer placed away from its pin (up to 529 um away in global placement) leaves wire inside
+  the partition that breaks the antenna rule once the top's wire joins it on met3. The abstract gives each input pin
+  the gate area of the one cell that it drives, and the floorplan check holds that cell within 15 um of the placed
+  pin. Legalization after the tree and the repairs can move it further (up to 26 um in run finder-12), and that wire
+  stays unseen at the top, so the top puts a diode beside each partition input pin before global routing, which
+  protects the partition's wire and the top's together. Repair adds diodes where the top's own wire needs more.
+
 Channels
   A channel that holds no logic is at most 30 um wide. The 30 um channels between the partitions are such channels:
   the rows within 15 um of a macro's top and bottom edge and 5 um of its sides are removed, so nothing is placed there

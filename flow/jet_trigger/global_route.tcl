@@ -33,3 +33,40 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# diodes beside the partitions' inputs
+# The partition's wire from an input pin to its first cell is not in the abstract, so the top's antenna check counts
+# only the top's own wire against the cell's gate. A diode beside each input pin protects the two together, and repair
+# adds more where the top's wire needs them.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set gap [ord::microns_to_dbu 6.0]
+set diodes 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "jet_finder"} {
+    continue
+  }
+  set outline [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+      set x [expr {[$outline xMin] - $gap - [$diode_master getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + $gap}]
+    }
+    set diode [odb::dbInst_create $block $diode_master partition_pin_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "global_route: $diodes diodes beside the partitions' input pins"

@@ -94,7 +94,7 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 |---|---|
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372, c3c33d6, c21ac2b), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
-| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372, c3c33d6 and c21ac2b; no known misses. The draws at c3c33d6 and c21ac2b have one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
+| bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372, c3c33d6 and c21ac2b; no known misses. The bench runs at `CANDIDATES` = 8, where every pair of blocks is reduced before the sort, so the assignment of the blocks kept whole above 8 was dead there, and its removal passed every test in CI. CI now also builds the bench at 12 and 16 and runs `workload` and `datapath`, which pass; a copy of the RTL without that assignment fails `datapath` at 16 (`scripts/sim_checks_bad_input.sh`). The draws at c3c33d6 and c21ac2b have one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
 | partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded; rebuilt as finder-11 with equal figures, `SIGNOFF PASS jet_finder: 29 passed` |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
@@ -148,13 +148,14 @@ KLayout; Python 3.
 ## Use
 
 The test command that CI runs is `bash .ci/run`. It runs `signoff` lock, design, bench and mutants at both levels, the
-model's self-test and a check that the committed vectors equal the generated ones, the partition's flow through
+model's self-test and a check that the committed vectors equal the generated ones, the bench at `CANDIDATES` of 12
+and 16, the partition's flow through
 placement with the flow and floorplan checks (each also run on a damaged input, which must fail), the top's black-box
 synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 
 | Command | Does |
 |---|---|
-| `tb/run.sh [NAME]` | builds the bench and runs its runs |
+| `tb/run.sh [NAME]` | builds the bench and runs its runs; with `CANDIDATES=N` in the environment, from a copy of the package at that setting, on vectors generated for it |
 | `make vectors` | regenerates `tests/cases` from `model/generate_cases.py` |
 | `make synth-jet_finder` ... `make finish-jet_finder` | partition stages, each from the saved database of the one before |
 | `make abstract-jet_finder` | partition LEF and Liberty, one corner per session |
