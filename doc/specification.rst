@@ -305,7 +305,7 @@ Partition pins
   the partition that breaks the antenna rule once the top's wire joins it on met3. The abstract gives each input pin
   the gate area of the one cell that it drives, and the floorplan check holds that cell within 15 um of the placed
   pin. Legalization after the tree and the repairs can move it further (up to 26 um in run finder-12), and that wire
-  stays unseen at the top, so the top puts a diode beside each partition input pin before global routing, which
+  stays unseen at the top, so the top puts a diode beside each partition signal pin before global routing, which
   protects the partition's wire and the top's together. Repair adds diodes where the top's own wire needs more.
 
 Channels

@@ -97,7 +97,7 @@ proc add_driver_buffer {master name net x y} {
 }
 
 # the net's diodes go, and the net is routed again
-# The diodes beside the partitions' input pins stay (global_route.tcl), since no check at the top sees the wire that
+# The diodes beside the partitions' pins stay (global_route.tcl), since no check at the top sees the wire that
 # they protect.
 proc strip_diodes {net} {
   set count 0

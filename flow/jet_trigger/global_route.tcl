@@ -34,10 +34,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# diodes beside the partitions' inputs
-# The partition's wire from an input pin to its first cell is not in the abstract, so the top's antenna check counts
-# only the top's own wire against the cell's gate. A diode beside each input pin protects the two together, and repair
-# adds more where the top's wire needs them.
+# diodes beside the partitions' pins
+# The partition's wire from a pin to its port cell is not in the abstract, so the top's antenna check counts only the
+# top's own wire, against the gate of an input's cell and without the driver of an output, which may join that wire
+# only through met4. A diode beside each pin protects the two wires together, and repair adds more where the top's
+# wire needs them.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set gap [ord::microns_to_dbu 6.0]
@@ -49,7 +50,7 @@ foreach partition [$block getInsts] {
   set outline [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
       continue
     }
     set pin [$iterm getBBox]
@@ -69,4 +70,4 @@ foreach partition [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-puts "global_route: $diodes diodes beside the partitions' input pins"
+puts "global_route: $diodes diodes beside the partitions' pins"
