@@ -92,6 +92,39 @@ foreach bterm [$block getBTerms] {
 }
 
 puts [format "port_buffers: %d buffers moved beside their pins, farthest %.1f um away after global placement" $moved $farthest]
+
+# A buffer at its pin drives its loads over the whole wire to them. Where an input feeds several loads more than
+# 100 um away, a repeater beside them drives them. The reset's buffer drove its ten clears 254 um away at 0.37 ns of
+# slew at ss in run finder-12, whose removal time left hold 0.46 ns short, and repair found no delay cell that did not
+# break setup.
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $unbuffered} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr count
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set box [$buffer getBBox]
+  set x [expr {$sum_x / max(1, $count)}]
+  set y [expr {$sum_y / max(1, $count)}]
+  if {$count > 1 && abs($x - [$box xMin]) + abs($y - [$box yMin]) > 100 * $units} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/X]] -filter "direction == input"]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list [expr {double($x) / $units}] \
+      [expr {double($y) / $units}]] -buffer_name port_repeater_$repeaters -net_name port_repeater_net_$repeaters
+    puts "port_buffers: [$bterm getName] drives its $count loads through a repeater"
+    incr repeaters
+  }
+}
 puts "port_buffers: ports without a port buffer: [lsort $unbuffered]"
 
 # Only the clock comes without a buffer here, since its tree is built later.
