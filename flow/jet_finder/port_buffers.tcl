@@ -123,6 +123,22 @@ foreach bterm [$block getBTerms] {
       [expr {double($y) / $units}]] -buffer_name port_repeater_$repeaters -net_name port_repeater_net_$repeaters
     puts "port_buffers: [$bterm getName] drives its $count loads through a repeater"
     incr repeaters
+
+    # The reset's budget lets its pin change at the mean clock arrival, and its clears' removal check at ss then
+    # needs about 0.4 ns more than buffer and repeater give (-0.179 ns at the tree in run finder-13). Repair offers
+    # only its largest delay cell, which breaks the clears' recovery, so a small one goes ahead of the repeater.
+    if {[$bterm getName] eq "rst_n"} {
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      set location [$repeater getLocation]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [get_pins [$repeater getName]/A] \
+        -location [list [expr {double([lindex $location 0]) / $units}] [expr {double([lindex $location 1]) / $units + 2.72}]] \
+        -buffer_name reset_delay -net_name reset_delay_net
+      puts "port_buffers: rst_n reaches its repeater through a delay cell"
+    }
   }
 }
 puts "port_buffers: ports without a port buffer: [lsort $unbuffered]"
