@@ -304,9 +304,14 @@ Partition pins
   gate or driver, so a port buffer placed away from its pin (up to 529 um away in global placement) leaves wire inside
   the partition that breaks the antenna rule once the top's wire joins it on met3. The abstract gives each input pin
   the gate area of the one cell that it drives, and the floorplan check holds that cell within 15 um of the placed
-  pin. Legalization after the tree and the repairs can move it further (up to 26 um in run finder-12), and that wire
-  stays unseen at the top, so the top puts a diode beside each partition signal pin before global routing, which
-  protects the partition's wire and the top's together. Repair adds diodes where the top's own wire needs more.
+  pin. An input that feeds several loads more than 100 um away (the reset and the scan enable) drives them through a
+  repeater beside them. The reset reaches its repeater through a small delay cell (``dlygate4sd1_1``), because with
+  its minimum input delay of zero the removal check at its ten clears needs about 0.4 ns more at ss than buffer and
+  repeater give, and the flow's hold repair offers only a delay cell large enough to break their recovery check.
+  Legalization after the tree and the repairs can move a port's cell further (up to 26 um in run finder-12), and that
+  wire stays unseen at the top, so the top puts a diode beside each partition signal pin before global routing, which
+  protects the partition's wire and the top's together. The flow's antenna repair leaves a net that already has a
+  diode alone, so a net that the top's check still finds over the rule gets the ECO's buffer beside the pin.
 
 Channels
   A channel that holds no logic is at most 30 um wide. The 30 um channels between the partitions are such channels:
