@@ -308,7 +308,7 @@ Partition pins
   repeater beside them. The reset reaches its repeater through a small delay cell (``dlygate4sd1_1``), because with
   its minimum input delay of zero the removal check at its ten clears needs about 0.4 ns more at ss than buffer and
   repeater give, and the flow's hold repair offers only a delay cell large enough to break their recovery check.
-  Legalization after the tree and the repairs can move a port's cell further (up to 26 um in run finder-12), and that
+  Legalization after the tree and the repairs can move a port's cell further (up to 30 um in run finder-14), and that
   wire stays unseen at the top, so the top puts a diode beside each partition signal pin before global routing, which
   protects the partition's wire and the top's together. The flow's antenna repair leaves a net that already has a
   diode alone, so a net that the top's check still finds over the rule gets the ECO's buffer beside the pin.

@@ -2,18 +2,18 @@ name,figure,value
 jet_finder,bench_grids_per_cycle,1
 jet_finder,bench_latency_cycles,17
 jet_finder,bench_mbist_cycles,5127
-jet_finder,cell_area_um2,198782
+jet_finder,cell_area_um2,199043
 jet_finder,core_area_um2,359535
 jet_finder,die_area_um2,368513
 jet_finder,excepted_endpoints,2
 jet_finder,exceptions,3
-jet_finder,hold_slack_ns,-0.460256
+jet_finder,hold_slack_ns,0.06064
 jet_finder,period_ns,12.475
-jet_finder,power_mw,17.6794
-jet_finder,setup_slack_ns,1.22653
+jet_finder,power_mw,17.9342
+jet_finder,setup_slack_ns,0.408068
 jet_finder,synth_cells,23774
 jet_finder,timed_endpoints,11386
-jet_finder,wire_length_um,957391
+jet_finder,wire_length_um,958502
 jet_trigger,bench_grids_per_cycle,1
 jet_trigger,bench_latency_cycles,17
 jet_trigger,bench_mbist_cycles,5127

@@ -36,27 +36,36 @@ reset's assertion is timed on through the registers that it clears, and the coll
 timing reports both apart (`reset_clear`, `collar_select`) and checks the premise of the one exception that rests on
 the clears (`reset_assertion`). Its bad-input run holds each new item against a damaged input.
 
-The latest run is top-37, made after the machine was replaced, from an empty build folder: the partition (finder-11)
-with the files of commit 711922d, and the top from synthesis with the RTL of bce53b6, routed with the files of 3501bf9
-and repaired and finished with those of 1ed0a87. Each stage ran by its make target (eight threads for the partition,
-twelve for the top, fourteen for its ECO), and the sign-off and the project's scripts were run by hand in the order of
-`make signoff` (`runs/top_37.rst`). The partition signs off again, `SIGNOFF PASS jet_finder: 29 passed`, with figures
-equal to finder-10's. The top gives `SIGNOFF OPEN jet_trigger (not signed off): 28 passed; open: slack, electrical`,
-run with `--record` after the partition's sign-off had been run again at the top's RTL: setup -0.658 ns at ss at one endpoint, the MBIST
-error flag of latency RAM 1, whose compare value, compare and flag were placed in three channels along two macros,
-and 14 pins over the slew limit at ss, in the channel between latency RAMs 1 and 2. DRC, LVS, antenna, IR drop,
-grid, clocks, constraints, equivalence, gate simulation, bench, coverage and mutants pass, and hold is +0.051 ns at
-ff. Flat timing passes 146 items and fails 3: that setup path in func and mbist, and the SRAM margin of readout RAM
-1's `csb1` at 0.960 ns against 1.0 (an estimate). The reset paths through clears pass (+0.192 ns), as do insertion
-5.579 ns and skew 0.603 ns at ss, hold +0.053 ns at ff, the collar selects and all 18 partition budget rows. The scan
-shift (20 of 20 chains in 1,529 cycles), the four-state simulation, the IR split (0.297% together) and the floorplan
-check pass, and the flat timing's bad-input run passes all 7 cases. Top-36, the run before, missed setup by 0.075 ns at one endpoint through the lane valids' clears, which
-commit bce53b6 takes out, and top-33 and top-34 are recorded in `runs/` with the rest.
+The latest runs are finder-12 to finder-14 and top-38 (`runs/top_38.rst`), made from an empty build folder after
+the machine was replaced. Top-37's GDS, measured with the partitions' wires, broke the antenna rule on 8 nets at
+partition pins that the top's antenna check passed, because that check does not see a partition's wire from its pin
+to the port cell, which stood up to 529 um away. The partition now puts each port buffer beside its pin and fixes it
+through legalization (commit 9f0946e), and the floorplan check in CI holds every port's one cell within 15 um of its
+pin on the placed partition; after the tree and the repairs they stand within 30 um. The reset's buffer at its pin
+then missed hold at its clears' removal check by 0.460 ns in finder-12, and the reset now reaches them through a
+delay cell and a repeater beside them (commits 87c90e3, bea37e8). Finder-14, made with the files of bea37e8, gives
+`SIGNOFF PASS jet_finder: 28 passed` (setup +0.408 ns, hold +0.061 ns), recorded in `runs/signoff.csv`. The top puts
+a diode beside each of the partitions' 2,064 signal pins before global routing (83d56b2 and after). Top-38 routed
+clean with them, routed with finder-12's views and repaired with finder-14's, but the flow's antenna repair could not
+add diodes to those nets (GRT-0243), and the ECO's first antenna step stopped on congested route guides (DRT-0352).
+Top-38 therefore has no final layout, sign-off or flat timing. The antenna state at the partition pins has not been
+measured on a merged GDS, and it stands open in `signoff/pending`. The sign-off figures of the top and flat timing
+still come from top-37.
+
+Top-37 (files of commits 711922d, bce53b6, 3501bf9 and 1ed0a87) gave `SIGNOFF OPEN jet_trigger (not signed off): 28
+passed; open: slack, electrical`: setup -0.658 ns at ss at one endpoint, the MBIST error flag of latency RAM 1, and 14
+pins over the slew limit at ss in the channel between latency RAMs 1 and 2. DRC, LVS, antenna (on the top's own
+wires), IR drop, grid, clocks, constraints, equivalence, gate simulation, bench, coverage and mutants passed, and hold
+was +0.051 ns at ff. Flat timing passed 146 items and failed 3: that setup path in func and mbist, and the SRAM margin
+of readout RAM 1's `csb1` at 0.960 ns against 1.0 (an estimate). Insertion 5.579 ns and skew 0.603 ns at ss, hold
++0.053 ns at ff, the collar selects, all 18 partition budget rows, the scan shift (20 of 20 chains in 1,529 cycles),
+the four-state simulation, the IR split (0.297% together), the floorplan check and the flat timing's bad-input run
+passed.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
-one recipe. It missed setup by 0.163 ns at the input stage's sector register and flat skew at 0.779 ns. The figures
+one recipe. It missed setup by 0.163 ns at the input stage's sector register and flat skew at 0.779 ns. The top's figures
 in `runs/signoff.csv` and the generated tables in `doc/` (SRAM slack, partition budgets, chains) come from top-37 and
-finder-11; release 1.0's views come from the release run.
+finder-11, the partition's rows of `runs/signoff.csv` from finder-14; release 1.0's views come from the release run.
 
 Since top-28 the top has changed in these places:
 
@@ -86,7 +95,10 @@ Since top-28 the top has changed in these places:
 * the input stage's lane valids and grid sector are cleared at clock edges while the core reset is low (bce53b6),
   after top-36's only setup miss ran through their clears;
 * the ECO's sizing step puts a repeater beside a weak driver of a net that feeds only buffers (1ed0a87), and the
-  repair after global routing allows overflow in its own reroutes (3501bf9).
+  repair after global routing allows overflow in its own reroutes (3501bf9);
+* the partition's port buffers stand beside their pins, its reset reaches its clears through a delay cell and a
+  repeater, and the top puts a diode beside each partition pin (9f0946e to bea37e8), laid out in top-38 up to the
+  ECO's antenna step, where it stopped.
 
 Runs top-32 (capture registers fixed beside their pins, stopped in detailed route) and top-31 have records in `runs/`.
 
@@ -95,10 +107,10 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | specification, interface, review table | written; second review cases entered; the scripted clock distribution reviewed before its first run (third review: five cases) and again for its trunk up the input band (fourth review: four cases), each fixed or listed |
 | RTL of both levels, full size, `CANDIDATES` = 8 | complete; frozen at commit 078d0c4 with the outline derived in the specification (Floorplan, Outline at RTL freeze): partition 574.08 by 641.92 um, top 2,000 by 2,900 um. The top's RTL changed during closure for timing misses that its commit messages quote (3b8ba57, 01dc81d, and after top-28 1e58a62, 19b22c8, 13839c6, 51fe372, c3c33d6, c21ac2b), and after the release for the reset race at the AXI port and the write pointer's clear (c784655, cf04034), which go into a new whole run rather than an ECO on the release database; no ECO patch exists |
 | bench, 12 runs, coverage, mutants | all pass under `signoff` at both levels, in the release run and top-28 too, and `--only bench,coverage,mutants` passes on the top at commits 1e58a62, 13839c6, 51fe372, c3c33d6 and c21ac2b; no known misses. The bench runs at `CANDIDATES` = 8, where every pair of blocks is reduced before the sort, so the assignment of the blocks kept whole above 8 was dead there, and its removal passed every test in CI. CI now also builds the bench at 12 and 16 and runs `workload` and `datapath`, which pass; a copy of the RTL without that assignment fails `datapath` at 16 (`scripts/sim_checks_bad_input.sh`). The draws at c3c33d6 and c21ac2b have one survivor, the readout head's reset value (2 for 0), which no port can show, because the queue is a ring addressed from its head and its tail is the head plus the count. One survivor in an earlier draw of the top's control mutants, the MBIST flush flag raised at element 0 instead of 5, changes no port: the flag clears the FIFO pointers and the reservation, which nothing writes or reads from the end of the hand-over to the end of the test, and it is raised again in the test's last cycle |
-| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded; rebuilt as finder-11 with equal figures, `SIGNOFF PASS jet_finder: 29 passed` |
+| partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded; rebuilt as finder-11 with equal figures, `SIGNOFF PASS jet_finder: 29 passed`; finder-12, with the port buffers at their pins, missed hold by 0.460 ns at the reset's clears, and finder-14, with the reset's delay cell and repeater, gives `SIGNOFF PASS jet_finder: 28 passed` |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
-| top routing and ECO | detailed route clean in the release, top-28, top-31, top-33, top-34, top-36 and top-37; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
+| top routing and ECO | detailed route clean in the release, top-28, top-31, top-33, top-34, top-36, top-37 and top-38; the ECO of top-38, with a diode beside each partition pin, stopped in its first antenna step on congested route guides (DRT-0352); 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
 | top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass. Top-37: setup -0.658 ns at one endpoint (latency RAM 1's MBIST error flag) and 14 slew pins at ss open; the rest pass |
 | flat timing, SRAM slack, partition budgets, IR split | top-37: 146 passed, 3 failed (setup -0.658 ns at ss in func and mbist, readout RAM 1's `csb1` at 0.960 ns against 1.0, an estimate); insertion 5.579 ns, skew 0.603 ns, hold +0.053 ns, `reset_clear` +0.192 ns, 18 of 18 budget rows, IR together 0.297%; the tables in `doc/` come from it. Top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
 | scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33, top-34 and top-37 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28, top-33/34's and top-37's placement |
@@ -123,13 +135,13 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28, -0.579 ns in top-33 and -0.248 ns and +0.052 ns in top-34 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.248 ns and hold +0.058 ns in top-34 (open); top-37: setup -0.658 ns at ss at one endpoint (open) and hold +0.051 ns at ff in sign-off, flat setup -0.658 ns and hold +0.053 ns | finder-6, top-20, finder-10, top-28, top-33, top-34, top-37 |
+| core clock | 80.16 MHz, 12.475 ns | partition: setup +1.60 ns at ss, hold +0.044 ns at ff (release); +0.154 ns and +0.048 ns in finder-10, whose worst path is the reset through the valid pipeline's clear, timed since commit d422c18, and +0.408 ns and +0.061 ns in finder-14; top: setup +0.106 ns at ss, hold +0.055 ns at ff (release sign-off), -0.163 ns and +0.057 ns in top-28, -0.579 ns in top-33 and -0.248 ns and +0.052 ns in top-34 (open, `signoff/pending`); flat across both levels: setup +0.031 ns at ss, hold +0.061 ns at ff, in func, mbist and shift (release), setup -0.248 ns and hold +0.058 ns in top-34 (open); top-37: setup -0.658 ns at ss at one endpoint (open) and hold +0.051 ns at ff in sign-off, flat setup -0.658 ns and hold +0.053 ns | finder-6, top-20, finder-10, top-28, top-33, top-34, top-37 |
 | latency | at most 19 cycles | 17 | bench `workload` |
 | throughput | one grid per cycle | 1.000 lists per grid | bench `workload` |
 | MBIST | under 6,000 cycles, all macros in parallel | 5,127 cycles | bench `mbist` |
 | partition cells | about 17,000 (estimate) | 23,774 synthesized, 26,074 placed, at `CANDIDATES` = 8 (27,915 at 16) | finder-6, finder-2 |
 | top cells | about 14,000 (estimate) | 22,537 synthesized without the partitions (area mapping); 461,544 um2 of cells placed and routed, with the clock spine, the clock delay cells and the antenna diodes | top-20, top-1 |
-| partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes | finder-5 |
+| partition utilization | 50% | outline sized at 50%; 52.3% placed, 56.9% routed with buffers, tree and diodes; 52.4% placed in finder-14 | finder-5, finder-14 |
 | partition routing layers | met1 to met4 | met1 to met4 | finder-6 |
 | top channels, routing layers | plain channels at most 30 um; met1 to met5 | 29.92 um between partitions, without rows; met1 to met5 (`scripts/check_floorplan.tcl` passes) | top-20 |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.0074%, top 0.285% (VDD) at the 212 feed points, together 0.293%, each SRAM at 6 mW (`scripts/ir_split.py` on both sign-off reports); together 0.297% (VDD) in top-28; together 0.297% (VDD) in top-37 | finder-6, top-20, top-28, top-37 |
@@ -137,7 +149,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (release); 0.779 ns at ss in top-28; 6.533 ns and 1.622 ns in top-31; 5.480 ns and 0.584 ns in top-33; 5.478 ns, skew 0.582 ns at ss and 0.219 ns at ff in top-34 (pass); 5.579 ns, skew 0.603 ns at ss and 0.251 ns at ff in top-37 (pass) | top-20, top-28, top-31, top-33, top-34, top-37 |
 | SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28; with a select in each collar, 5.643, 5.543 and 5.540 ns in top-31, top-33 and top-34, whose least SRAM margins are 2.187, 1.318 and 0.990 ns (readout RAM 1's `csb1`, open in top-34) (estimates); top-37: readout RAM 1's `csb1` at 0.960 ns (open, an estimate), collar selects 4.293 ns at least | top-20, top-28, top-31, top-33, top-34, top-37 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31; no net, 4 slew pins and no capacitance pin in top-33, and 2 slew pins in top-34 (open, `signoff/pending`); no net, 14 slew pins and no capacitance pin in top-37 (open) | top-20, top-28, top-31, top-33, top-34, top-37 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31; no net, 4 slew pins and no capacitance pin in top-33, and 2 slew pins in top-34 (open, `signoff/pending`); no net, 14 slew pins and no capacitance pin in top-37 (open). Top-37's GDS, measured with the partitions' wires, broke the rule on 8 nets at partition pins (2,649 on met3 against 400 at worst), which the top's check does not see; the changes for it are laid out up to the ECO in top-38, which stopped there (open, `signoff/pending`) | top-20, top-28, top-31, top-33, top-34, top-37, top-38 |
 
 ## Tools
 
