@@ -97,12 +97,10 @@ proc add_driver_buffer {master name net x y} {
 }
 
 # the net's diodes go, and the net is routed again
-# The diodes beside the partitions' pins stay (global_route.tcl), since no check at the top sees the wire that
-# they protect.
 proc strip_diodes {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[is_diode [$iterm getInst]] && ![string match partition_pin_diode_* [[$iterm getInst] getName]]} {
+    if {[is_diode [$iterm getInst]]} {
       odb::dbInst_destroy [$iterm getInst]
       incr count
     }
