@@ -219,7 +219,7 @@ ci-synth-jet_trigger: prepare-views
 	perl -0pe 's/jet_finder #\(.*?\) (u_finder\d)/jet_finder $$1/gs' $(ci_top)/results/sky130hd/jet_trigger/base/1_2_yosys.v > $(ci_top)/synth.v
 
 # The project's own checks on the sign-off outputs of both levels under build/signoff
-.PHONY: scan-shift scan-shift-jet_finder scan-chains four-state flat-checks sim-checks-bad-input flat-checks-bad-input
+.PHONY: scan-shift scan-shift-jet_finder scan-chains four-state flat-checks sim-checks-bad-input flat-checks-bad-input abstract-checks-bad-input
 scan-shift:
 	scripts/scan_shift_simulation.sh
 
@@ -245,6 +245,9 @@ sim-checks-bad-input:
 
 flat-checks-bad-input:
 	scripts/flat_checks_bad_input.sh
+
+abstract-checks-bad-input:
+	scripts/abstract_checks_bad_input.sh
 
 # Sign-off from a clean checkout: both levels to GDS, the partition's views, the signoff command at both levels, the
 # project's own checks, the chain table and the hand-off views. Every step runs, and the target fails if any failed.

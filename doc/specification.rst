@@ -300,18 +300,22 @@ Outline at RTL freeze
 Partition pins
   The partition's pins stand on met3 half a micron inside its west and east edges. Every signal pin but the clock has
   one port buffer (``buf_4``), which is placed at the core edge beside the pin, and a delay cell that hold repair puts
-  ahead of it stands there too. The top sees neither the partition's wires nor the metal by which a pin reaches its
-  gate or driver, so a port buffer placed away from its pin (up to 529 um away in global placement) leaves wire inside
-  the partition that breaks the antenna rule once the top's wire joins it on met3. The abstract gives each input pin
-  the gate area of the one cell that it drives, and the floorplan check holds that cell within 15 um of the placed
-  pin. An input that feeds several loads more than 100 um away (the reset and the scan enable) drives them through a
-  repeater beside them. The reset reaches its repeater through a small delay cell (``dlygate4sd1_1``), because with
-  its minimum input delay of zero the removal check at its ten clears needs about 0.4 ns more at ss than buffer and
-  repeater give, and the flow's hold repair offers only a delay cell large enough to break their recovery check.
-  Legalization after the tree and the repairs can move a port's cell further (up to 30 um in run finder-14), and that
-  wire stays unseen at the top, so the top puts a diode beside each partition signal pin before global routing, which
-  protects the partition's wire and the top's together. The flow's antenna repair leaves a net that already has a
-  diode alone, so a net that the top's check still finds over the rule gets the ECO's buffer beside the pin.
+  ahead of it stands there too. The floorplan check holds that cell within 15 um of the placed pin, and legalization
+  after the tree and the repairs can move it further (up to 30 um in run finder-14). An input that feeds several loads
+  more than 100 um away (the reset and the scan enable) drives them through a repeater beside them. The reset reaches
+  its repeater through a small delay cell (``dlygate4sd1_1``), because with its minimum input delay of zero the
+  removal check at its ten clears needs about 0.4 ns more at ss than buffer and repeater give, and the flow's hold
+  repair offers only a delay cell large enough to break their recovery check.
+
+  The top sees a partition only through its abstract, which shows neither the partition's wire at a pin nor the metal
+  by which that wire reaches its gate or driver. The two wires join on met3, and together they must meet the antenna
+  rule. Each input pin of the abstract therefore carries the gate area that it drives, lowered by the partition's own
+  wire. On each layer that wire's side area is taken from what the gate and the net's diodes allow, and what is left
+  is stated at the ratio without a diode, so that the top's check passes the top's wire only where the joined wire
+  would pass. The worst layer counts. In run finder-14 the input areas lie between 0.0146 and 0.852 um2, with a median
+  of 0.107 um2, where most pins drive a hold repair delay cell of 0.126 um2. An output's driver protects the joined wire only if the
+  partition's wire reaches it without climbing above met3. The abstract gives outputs no diode area, so the top judges
+  its own wire there without the driver, and the abstract is not written if an output's wire climbs above its pin.
 
 Channels
   A channel that holds no logic is at most 30 um wide. The 30 um channels between the partitions are such channels:
