@@ -31,10 +31,12 @@ foreach inst $diodes {
   $inst rename ANTENNA_[incr number]
 }
 
-# Antennas on the routed wires, with a margin, since a route that connects a diode can lengthen its net.
+# Antennas on the routed wires, with a margin, since a route that connects a diode can lengthen its net. Repair
+# reroutes its nets incrementally, and without -allow_congestion it marks the guides congested wherever a GCell is
+# left over, which detailed routing then refuses (DRT-0352 after the pin buffers' route in run top-38).
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
-if {[repair_antennas -ratio_margin 10]} {
+if {[repair_antennas -ratio_margin 10 -allow_congestion]} {
   route_changes {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_diodes.log
@@ -78,7 +80,7 @@ if {[dict size $violations] > 0} {
       lappend locked $inst
     }
   }
-  if {[repair_antennas -ratio_margin 10]} {
+  if {[repair_antennas -ratio_margin 10 -allow_congestion]} {
     route_changes {*}$route_args
   }
 }
