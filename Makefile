@@ -219,7 +219,7 @@ ci-synth-jet_trigger: prepare-views
 	perl -0pe 's/jet_finder #\(.*?\) (u_finder\d)/jet_finder $$1/gs' $(ci_top)/results/sky130hd/jet_trigger/base/1_2_yosys.v > $(ci_top)/synth.v
 
 # The project's own checks on the sign-off outputs of both levels under build/signoff
-.PHONY: scan-shift scan-shift-jet_finder scan-chains four-state flat-checks sim-checks-bad-input flat-checks-bad-input abstract-checks-bad-input
+.PHONY: scan-shift scan-shift-jet_finder scan-chains four-state flat-checks sim-checks-bad-input flat-checks-bad-input abstract-checks-bad-input antenna-boundary antenna-boundary-bad-input
 scan-shift:
 	scripts/scan_shift_simulation.sh
 
@@ -249,6 +249,16 @@ flat-checks-bad-input:
 abstract-checks-bad-input:
 	scripts/abstract_checks_bad_input.sh
 
+# antennas of the nets across the partitions' edges, on the two final databases joined
+antenna-boundary:
+	mkdir -p build/antenna_boundary
+	FLOW_HOME=$(FLOW_HOME) TOP_DATABASE=build/jet_trigger/results/sky130hd/jet_trigger/base/6_final.odb \
+	  PARTITION_DATABASE=build/jet_finder/results/sky130hd/jet_finder/base/6_final.odb \
+	  REPORT=build/antenna_boundary/final.txt openroad -exit -no_init scripts/antenna_boundary.tcl
+
+antenna-boundary-bad-input:
+	scripts/antenna_boundary_checks.sh
+
 # Sign-off from a clean checkout: both levels to GDS, the partition's views, the signoff command at both levels, the
 # project's own checks, the chain table and the hand-off views. Every step runs, and the target fails if any failed.
 # The floorplan check judges the placed databases, whose utilization the specification sets; the tree, hold buffers and
@@ -262,6 +272,7 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) flat-checks || status=1; \
+	$(MAKE) antenna-boundary || status=1; \
 	$(MAKE) scan-chains || status=1; \
 	$(MAKE) handoff || status=1; \
 	for level in jet_finder jet_trigger; do \
