@@ -58,6 +58,7 @@ finder-12  jet_finder   9f0946e           GDS, sign-off        +1.227    0      
 finder-13  jet_finder   87c90e3           clock tree, stopped  +0.902    \-        -0.179     \-        \-   \-             reset repeater; hold still short
 finder-14  jet_finder   bea37e8           GDS, sign-off        +0.408    0         +0.061     0         0    199,043 um2    reset delay cell; SIGNOFF PASS
 top-38     jet_trigger  83d56b2, bea37e8  ECO antennas, stop   -0.640    \-        +0.050     0         0    \-             pin diodes; DRT-0352 in the ECO
+top-39     jet_trigger  a989943, 4606d12  GDS, sign-off        -1.753    -14.430   +0.052     0         0    469,730 um2    abstract wire; edge antennas clean
 =========  ===========  ================  ===================  ========  ========  =========  ========  ===  =============  ====================================
 
-Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst, top_36.rst, top_37.rst (finder-11), top_38.rst (finder-12 to finder-14).
+Records: finder_2.rst, finder_3.rst, finder_4.rst, finder_5.rst, top_1.rst, top_2.rst, top_3.rst, top_4.rst, top_5.rst, top_6.rst, top_7.rst, top_8.rst, top_9.rst, top_10.rst, top_11.rst, top_12.rst, top_13.rst, top_14.rst, top_15.rst, top_16.rst, top_17.rst, top_18.rst, release_1.rst (finder-6 and top-20), top_21.rst, top_22.rst, top_23.rst, top_24.rst, top_25.rst, top_26.rst, top_27.rst (finder-8, finder-9), top_28.rst (finder-10), top_29.rst, top_30.rst, top_31.rst, top_32.rst, top_33.rst, top_34.rst, top_35.rst, top_36.rst, top_37.rst (finder-11), top_38.rst (finder-12 to finder-14), top_39.rst.

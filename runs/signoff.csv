@@ -17,16 +17,16 @@ jet_finder,wire_length_um,958502
 jet_trigger,bench_grids_per_cycle,1
 jet_trigger,bench_latency_cycles,17
 jet_trigger,bench_mbist_cycles,5127
-jet_trigger,cell_area_um2,465197
+jet_trigger,cell_area_um2,469727
 jet_trigger,core_area_um2,5.74961e+06
 jet_trigger,die_area_um2,5.8e+06
 jet_trigger,excepted_endpoints,2998
 jet_trigger,exceptions,13
-jet_trigger,hold_slack_ns,0.050503
+jet_trigger,hold_slack_ns,0.017484
 jet_trigger,max_delays_ns,6
 jet_trigger,period_ns,12.475
-jet_trigger,power_mw,183.172
-jet_trigger,setup_slack_ns,-0.657549
+jet_trigger,power_mw,183.59
+jet_trigger,setup_slack_ns,-1.75317
 jet_trigger,synth_cells,22978
-jet_trigger,timed_endpoints,42478
-jet_trigger,wire_length_um,4.68526e+06
+jet_trigger,timed_endpoints,42480
+jet_trigger,wire_length_um,4.64901e+06

@@ -36,21 +36,24 @@ reset's assertion is timed on through the registers that it clears, and the coll
 timing reports both apart (`reset_clear`, `collar_select`) and checks the premise of the one exception that rests on
 the clears (`reset_assertion`). Its bad-input run holds each new item against a damaged input.
 
-The latest runs are finder-12 to finder-14 and top-38 (`runs/top_38.rst`), made from an empty build folder after
-the machine was replaced. Top-37's GDS, measured with the partitions' wires, broke the antenna rule on 8 nets at
-partition pins that the top's antenna check passed, because that check does not see a partition's wire from its pin
-to the port cell, which stood up to 529 um away. The partition now puts each port buffer beside its pin and fixes it
-through legalization (commit 9f0946e), and the floorplan check in CI holds every port's one cell within 15 um of its
-pin on the placed partition; after the tree and the repairs they stand within 30 um. The reset's buffer at its pin
-then missed hold at its clears' removal check by 0.460 ns in finder-12, and the reset now reaches them through a
-delay cell and a repeater beside them (commits 87c90e3, bea37e8). Finder-14, made with the files of bea37e8, gives
-`SIGNOFF PASS jet_finder: 28 passed` (setup +0.408 ns, hold +0.061 ns), recorded in `runs/signoff.csv`. The top puts
-a diode beside each of the partitions' 2,064 signal pins before global routing (83d56b2 and after). Top-38 routed
-clean with them, routed with finder-12's views and repaired with finder-14's, but the flow's antenna repair could not
-add diodes to those nets (GRT-0243), and the ECO's first antenna step stopped on congested route guides (DRT-0352).
-Top-38 therefore has no final layout, sign-off or flat timing. The antenna state at the partition pins has not been
-measured on a merged GDS, and it stands open in `signoff/pending`. The sign-off figures of the top and flat timing
-still come from top-37.
+The latest run is top-39 (`runs/top_39.rst`), with finder-14's partition (files of commit bea37e8, `SIGNOFF PASS
+jet_finder: 28 passed`, setup +0.408 ns, hold +0.061 ns, recorded in `runs/signoff.csv`) and the top from synthesis
+with the files of commit a989943, its ECO from the antenna step on with those of 4606d12. Top-37's GDS, measured with
+the partitions' wires, broke the antenna rule on 8 nets at partition pins that the top's antenna check passed, because
+that check sees a partition only through its abstract. The partition now puts each port cell beside its pin (within
+15 um when placed, 30 um at the end), and the abstract lowers each input's gate area by the partition's own wire at
+the pin, so that the top's repair works to what the joined wire needs; an output's wire reaches its driver on met3,
+and the abstract gives outputs no diode area. `make antenna-boundary` judges the nets across the partition edges on
+the two routed databases joined. On top-39 none of the 2,068 is over the rule (worst piece 389.5 against 400 on met3),
+and the top's own check finds no net over it. The merged GDS was not measured. Top-39's sign-off gave
+`SIGNOFF OPEN jet_trigger (not signed off): 28 passed; open: slack, electrical`, recorded in `runs/signoff.csv`.
+Antenna, DRC, LVS, IR drop, clocks, levels, equivalence, gate simulation, bench, coverage and mutants pass, hold is
++0.052 ns at ff in func. Setup misses by 1.753 ns at ss in func and mbist at 68 endpoints, from the AXI reset's retimed
+stage through the clear of the MBIST start request and its long wire behind one slow repeater (`slew_buffer_32`,
+1.38 ns) into the accept queue's reservation, and by 1.052 ns at `ro_last`; that repeater's input is the one pin over
+the slew limit, and two read data outputs of latency RAM 2 are over their capacitance limit. Flat timing, the scan
+shift, the four-state simulation and the hand-off views were not run on top-39, so those figures still come from
+top-37.
 
 Top-37 (files of commits 711922d, bce53b6, 3501bf9 and 1ed0a87) gave `SIGNOFF OPEN jet_trigger (not signed off): 28
 passed; open: slack, electrical`: setup -0.658 ns at ss at one endpoint, the MBIST error flag of latency RAM 1, and 14
@@ -64,8 +67,8 @@ passed.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe. It missed setup by 0.163 ns at the input stage's sector register and flat skew at 0.779 ns. The top's figures
-in `runs/signoff.csv` and the generated tables in `doc/` (SRAM slack, partition budgets, chains) come from top-37 and
-finder-11, the partition's rows of `runs/signoff.csv` from finder-14; release 1.0's views come from the release run.
+in `runs/signoff.csv` come from top-39 and its partition's from finder-14, and the generated tables in `doc/` (SRAM
+slack, partition budgets, chains) from top-37 and finder-11; release 1.0's views come from the release run.
 
 Since top-28 the top has changed in these places:
 
@@ -96,9 +99,10 @@ Since top-28 the top has changed in these places:
   after top-36's only setup miss ran through their clears;
 * the ECO's sizing step puts a repeater beside a weak driver of a net that feeds only buffers (1ed0a87), and the
   repair after global routing allows overflow in its own reroutes (3501bf9);
-* the partition's port buffers stand beside their pins, its reset reaches its clears through a delay cell and a
-  repeater, and the top puts a diode beside each partition pin (9f0946e to bea37e8), laid out in top-38 up to the
-  ECO's antenna step, where it stopped.
+* the partition's port buffers stand beside their pins and its reset reaches its clears through a delay cell and a
+  repeater (9f0946e to bea37e8), the abstract states the partition's wire at each input pin (a989943), and the ECO's
+  antenna repairs allow congestion in their reroutes (4606d12), laid out in top-39; top-38's diodes beside the
+  partition pins are gone.
 
 Runs top-32 (capture registers fixed beside their pins, stopped in detailed route) and top-31 have records in `runs/`.
 
@@ -110,8 +114,8 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | partition | placed, routed, GDS; `SIGNOFF PASS`, 29 passed, in the release run (finder-6), whose netlist and views equal those of finder-5's rebuild byte for byte; with the clear arcs timed, 24 slew pins and 3 capacitance pins at ss at antenna diodes in finder-8, and with drivers sized again after the antenna repair (commit 1ff61ec) `SIGNOFF PASS jet_finder: 28 passed` in finder-10, recorded; rebuilt as finder-11 with equal figures, `SIGNOFF PASS jet_finder: 29 passed`; finder-12, with the port buffers at their pins, missed hold by 0.460 ns at the reset's clears, and finder-14, with the reset's delay cell and repeater, gives `SIGNOFF PASS jet_finder: 28 passed` |
 | top floorplan and placement | input band of 430 um, no rows in the partition channels, mask words placed beside their lanes, density 0.35; the release run's placement equals top-10's byte for byte |
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
-| top routing and ECO | detailed route clean in the release, top-28, top-31, top-33, top-34, top-36, top-37 and top-38; the ECO of top-38, with a diode beside each partition pin, stopped in its first antenna step on congested route guides (DRT-0352); 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
-| top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass. Top-37: setup -0.658 ns at one endpoint (latency RAM 1's MBIST error flag) and 14 slew pins at ss open; the rest pass |
+| top routing and ECO | detailed route clean in the release, top-28, top-31, top-33, top-34, top-36, top-37, top-38 and top-39; the ECO of top-38, with a diode beside each partition pin, stopped in its first antenna step on congested route guides (DRT-0352), and top-39's, whose antenna repairs allow congestion in their reroutes, ran through; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
+| top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass. Top-37: setup -0.658 ns at one endpoint (latency RAM 1's MBIST error flag) and 14 slew pins at ss open; the rest pass. Top-39: `SIGNOFF OPEN`, setup -1.753 ns at ss (68 endpoints behind the MBIST start request's slow repeater) and -1.052 ns at `ro_last`, 1 slew pin and 2 SRAM capacitance pins open; the rest pass |
 | flat timing, SRAM slack, partition budgets, IR split | top-37: 146 passed, 3 failed (setup -0.658 ns at ss in func and mbist, readout RAM 1's `csb1` at 0.960 ns against 1.0, an estimate); insertion 5.579 ns, skew 0.603 ns, hold +0.053 ns, `reset_clear` +0.192 ns, 18 of 18 budget rows, IR together 0.297%; the tables in `doc/` come from it. Top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
 | scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33, top-34 and top-37 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28, top-33/34's and top-37's placement |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28, top-34 and top-37, each in its own build folder; release 1.0's views are the release run's |
@@ -149,7 +153,7 @@ Figures come from the release run (finder-6 and top-20, commit 66c4152) unless a
 | insertion, skew | 6.0 ns, 0.7 ns across levels | flat: latest 5.535 ns at ss; skew 0.699 ns at ss and 0.288 ns at ff (release); 0.779 ns at ss in top-28; 6.533 ns and 1.622 ns in top-31; 5.480 ns and 0.584 ns in top-33; 5.478 ns, skew 0.582 ns at ss and 0.219 ns at ff in top-34 (pass); 5.579 ns, skew 0.603 ns at ss and 0.251 ns at ff in top-37 (pass) | top-20, top-28, top-31, top-33, top-34, top-37 |
 | SRAM macro slack | 1.0 ns setup in func | every pin group over 1.0 ns at ss, the least 2.076 ns at readout RAM 1's `din0` in the release and 1.124 ns at latency RAM 0's `csb0` in top-28; hold at ff by 0.182 ns at least (latency RAM 2's `din0`) (estimates, typical-only Liberty; table in the integration notes). The MBIST collar select, timed in mbist since commit 9dbf319: 3.526 ns at least in top-28; with a select in each collar, 5.643, 5.543 and 5.540 ns in top-31, top-33 and top-34, whose least SRAM margins are 2.187, 1.318 and 0.990 ns (readout RAM 1's `csb1`, open in top-34) (estimates); top-37: readout RAM 1's `csb1` at 0.960 ns (open, an estimate), collar selects 4.293 ns at least | top-20, top-28, top-31, top-33, top-34, top-37 |
 | uncertainty, derates, port budgets | as specified | `signoff` sdc, constrained, exceptions and port register skew checks pass at both levels; the partition's budgets hold against flat timing in 18 of 18 rows | finder-6, top-20 |
-| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31; no net, 4 slew pins and no capacitance pin in top-33, and 2 slew pins in top-34 (open, `signoff/pending`); no net, 14 slew pins and no capacitance pin in top-37 (open). Top-37's GDS, measured with the partitions' wires, broke the rule on 8 nets at partition pins (2,649 on met3 against 400 at worst), which the top's check does not see; the changes for it are laid out up to the ECO in top-38, which stopped there (open, `signoff/pending`) | top-20, top-28, top-31, top-33, top-34, top-37, top-38 |
+| antenna, slew | no net over the rule, 0.6 ns | partition: none; top: 33 antenna nets, 88 slew pins at ss in the release; 1 net and 20 pins in top-28; no net, 13 slew pins and 3 capacitance pins in top-31; no net, 4 slew pins and no capacitance pin in top-33, and 2 slew pins in top-34 (open, `signoff/pending`); no net, 14 slew pins and no capacitance pin in top-37 (open). Top-37's GDS, measured with the partitions' wires, broke the rule on 8 nets at partition pins (2,649 on met3 against 400 at worst), which the top's check does not see. Top-39: no net in the top's check, and none of the 2,068 nets across the partition edges in `make antenna-boundary` on the joined databases (worst piece 389.5 against 400 on met3); 1 slew pin and 2 capacitance pins (open); the merged GDS not measured (open, `signoff/pending`) | top-20, top-28, top-31, top-33, top-34, top-37, top-39 |
 
 ## Tools
 
@@ -177,5 +181,7 @@ synthesis, and `signoff --early` at both levels. It prints `N passed, M failed`.
 | `make signoff` | both levels from an empty build folder to GDS, the signoff command at both levels, every project script and the hand-off views |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (integration notes, Hand-off views) |
 | `make scan-chains` | the chain table of the test description, traced from both final netlists |
+| `make antenna-boundary` | the antenna rule on the nets across the partition edges, with the top's and the partition's final databases joined at each pin; it stands in for what the signoff command's antenna check cannot see (part of `make signoff`) |
+| `make antenna-boundary-bad-input`, `make abstract-checks-bad-input` | that check on a partition copy with a long met3 stub, and the abstract writer on an output wire climbing to met4 and on thick metal, each of which must fail |
 
 `build/` holds every result and is never committed.
