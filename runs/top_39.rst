@@ -117,9 +117,10 @@ cell area                                   465,200 um2                 469,730 
 The repeater ``slew_buffer_32``, put in by one of the ECO's sizing steps, stands at the far end of a 421 fF wire
 from ``wire3964``, so its input reaches 1.489 ns at ss, and the same wire sets the setup miss. The global route's
 repair had inserted about 7,750 diodes, and the ECO's first sizing step began at -1.89 ns.
-Flat
-timing, the scan shift, the four-state simulation and the hand-off views were not run on top-39, and its merged GDS
-was not measured for antennas.
+Flat timing gave 144 passed and 5 failed: that setup path in func and mbist (86 endpoints, also under
+``reset_clear``) and readout RAM 1's ``csb1`` margin at 0.755 ns against 1.0 (an estimate); insertion 5.485 ns, skew
+0.668 ns at ss, hold +0.052 ns at ff. The scan shift (20 of 20 chains in 1,529 cycles), the four-state simulation and
+the IR split (0.289%) passed. The hand-off views were not written, and the merged GDS was not measured for antennas.
 
 .. image:: pictures/jet_trigger_top39_routing.png
 

@@ -51,9 +51,11 @@ Antenna, DRC, LVS, IR drop, clocks, levels, equivalence, gate simulation, bench,
 +0.052 ns at ff in func. Setup misses by 1.753 ns at ss in func and mbist at 68 endpoints, from the AXI reset's retimed
 stage through the clear of the MBIST start request and its long wire behind one slow repeater (`slew_buffer_32`,
 1.38 ns) into the accept queue's reservation, and by 1.052 ns at `ro_last`; that repeater's input is the one pin over
-the slew limit, and two read data outputs of latency RAM 2 are over their capacitance limit. Flat timing, the scan
-shift, the four-state simulation and the hand-off views were not run on top-39, so those figures still come from
-top-37.
+the slew limit, and two read data outputs of latency RAM 2 are over their capacitance limit. Flat timing on top-39
+passed 144 items and failed 5: that setup path in func and mbist, also under `reset_clear`, and readout RAM 1's `csb1`
+margin at 0.755 ns against 1.0 (an estimate); insertion 5.485 ns and skew 0.668 ns at ss, hold +0.052 ns at ff. The
+scan shift (20 of 20 chains in 1,529 cycles), the four-state simulation and the IR split (0.289%) pass; the hand-off
+views were not written from top-39.
 
 Top-37 (files of commits 711922d, bce53b6, 3501bf9 and 1ed0a87) gave `SIGNOFF OPEN jet_trigger (not signed off): 28
 passed; open: slack, electrical`: setup -0.658 ns at ss at one endpoint, the MBIST error flag of latency RAM 1, and 14
@@ -67,8 +69,8 @@ passed.
 
 Top-28 (commit 059fa8f, made by `make signoff` from an empty build folder) is the last whole run whose every step ran in
 one recipe. It missed setup by 0.163 ns at the input stage's sector register and flat skew at 0.779 ns. The top's figures
-in `runs/signoff.csv` come from top-39 and its partition's from finder-14, and the generated tables in `doc/` (SRAM
-slack, partition budgets, chains) from top-37 and finder-11; release 1.0's views come from the release run.
+in `runs/signoff.csv` come from top-39 and its partition's from finder-14, the SRAM slack and partition budget tables in `doc/`
+from top-39's flat timing, and the chain table from top-37 and finder-11; release 1.0's views come from the release run.
 
 Since top-28 the top has changed in these places:
 
@@ -116,8 +118,8 @@ Runs top-32 (capture registers fixed beside their pins, stopped in detailed rout
 | top clock tree | scripted spine of `clkbuf_16` from the southwest root with a branch per tap and per partition pin, taps split by height and width, SRAM clock pins on buffers of their own, leaf groups balanced by clock delay cells at clock tree synthesis and again on the extracted routes in the ECO (specification, Clock tree). Sign-off `clocks` passes in the release, top-28, top-33 and top-34; flat skew at ss 0.699 ns in the release, 0.779 ns in top-28, 1.622 ns in top-31, 0.584 ns in top-33 and 0.582 ns in top-34 against 0.7 |
 | top routing and ECO | detailed route clean in the release, top-28, top-31, top-33, top-34, top-36, top-37, top-38 and top-39; the ECO of top-38, with a diode beside each partition pin, stopped in its first antenna step on congested route guides (DRT-0352), and top-39's, whose antenna repairs allow congestion in their reroutes, ran through; 13 shorts left in the channel between latency RAMs 1 and 2 in the stopped run top-30. The ECO stage (`flow/jet_trigger/eco*.tcl`) balances the clock again on extracted routes, repairs on extracted parasitics with 0.3 ns of setup margin, feeds each partition's reset buffer from a trunk of its own, sizes up drivers still over their limits, buffers SRAM outputs over their capacitance limit, puts repeaters on long nets (at the partition column's far edge for loads across it), repairs setup by sizing on each step's extracted routes, buffers pins whose diodes do not mend the antenna rule, adds diodes, and sizes and repairs antennas a second time, each step a session of its own |
 | top sign-off | release: `SIGNOFF OPEN jet_trigger`: antenna (33 nets) and electrical (88 slew pins at ss) open, the rest pass. Top-28: `SIGNOFF FAIL`, setup -0.163 ns at one endpoint; antenna 1 net, electrical 20 slew pins. Top-31: `SIGNOFF FAIL`, setup -0.362 ns on `ro_data`, 13 slew and 3 capacitance pins, clock slew at tt on 6 pins. Top-33 and top-34: `SIGNOFF FAIL`, setup -0.579 and -0.248 ns on one core reset path family, 4 and 2 slew pins on the same fan-out; clocks, levels, antenna, DRC, LVS and IR pass. Top-36: `SIGNOFF OPEN`, setup -0.075 ns at one endpoint, 14 slew pins at ss; the rest pass. Top-37: setup -0.658 ns at one endpoint (latency RAM 1's MBIST error flag) and 14 slew pins at ss open; the rest pass. Top-39: `SIGNOFF OPEN`, setup -1.753 ns at ss (68 endpoints behind the MBIST start request's slow repeater) and -1.052 ns at `ro_last`, 1 slew pin and 2 SRAM capacitance pins open; the rest pass |
-| flat timing, SRAM slack, partition budgets, IR split | top-37: 146 passed, 3 failed (setup -0.658 ns at ss in func and mbist, readout RAM 1's `csb1` at 0.960 ns against 1.0, an estimate); insertion 5.579 ns, skew 0.603 ns, hold +0.053 ns, `reset_clear` +0.192 ns, 18 of 18 budget rows, IR together 0.297%; the tables in `doc/` come from it. Top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
-| scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33, top-34 and top-37 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28, top-33/34's and top-37's placement |
+| flat timing, SRAM slack, partition budgets, IR split | top-39: 144 passed, 5 failed (setup -1.753 ns at ss in func and mbist, also under `reset_clear`, readout RAM 1's `csb1` at 0.755 ns against 1.0, an estimate); insertion 5.485 ns, skew 0.668 ns, hold +0.052 ns, IR together 0.289%; the SRAM slack and budget tables in `doc/` come from it. Top-37: 146 passed, 3 failed (setup -0.658 ns at ss in func and mbist, readout RAM 1's `csb1` at 0.960 ns against 1.0, an estimate); insertion 5.579 ns, skew 0.603 ns, hold +0.053 ns, `reset_clear` +0.192 ns, 18 of 18 budget rows, IR together 0.297%. Top-34: 144 passed, 5 failed (setup -0.248 ns at ss in func and mbist on the core reset path, also under `reset_clear`, and readout RAM 1's `csb1` at 0.990 ns against 1.0, an estimate); insertion 5.478 ns, skew 0.582 ns. Top-33: 145 passed, 4 failed (setup -0.579 ns at ss in func and mbist on the core reset path, also under `reset_clear`); insertion 5.480 ns, skew 0.584 ns, hold +0.057 ns, `collar_select` 5.543 ns, `reset_assertion` 6.937 ns, SRAM least 1.318 ns (estimates). Top-31: 143 passed, 6 failed (setup, insertion 6.533 ns, skew 1.622 ns). Top-28: 146 passed, 3 failed (setup -0.411 ns and -0.015 ns, skew 0.779 ns), IR together 0.297%. Release run: all pass (flat setup +0.031 ns, SRAM least 2.076 ns, 18 of 18 budget rows, IR together 0.29%) |
+| scan shift, four-state simulation, floorplan check | scan shift and four-state pass on the release run, top-28, top-31, top-33, top-34, top-37 and top-39 (20 chains in 1,528 to 1,529 cycles; no control output unknown after reset); floorplan check passes on the release run, top-28, top-33/34's and top-37's placement |
 | hand-off views | written by `make handoff` from the release run (integration notes, Hand-off views), from top-28, top-34 and top-37, each in its own build folder; release 1.0's views are the release run's |
 | open items | listed in `signoff/pending` with their figures |
 
